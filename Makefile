@@ -48,7 +48,8 @@ BANK_FLOOR_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4
 
 # A change of netlist, settings, hooks or constraints imports the netlist again,
 # which redoes every layout stage.
-BANK_LAYOUT_INPUTS = $(BANK_NETLIST) $(wildcard flow/smu_bank/* flow/*.tcl) constraints/smu_bank_flow.sdc
+BANK_LAYOUT_INPUTS = $(BANK_NETLIST) $(filter-out flow/report_corner.tcl,$(wildcard flow/smu_bank/* flow/*.tcl)) \
+  constraints/smu_bank_flow.sdc
 
 $(BANK)/layout.sum: $(BANK_NETLIST) FORCE
 	@$(call stamp,$(BANK_LAYOUT_INPUTS))

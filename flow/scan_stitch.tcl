@@ -1,18 +1,19 @@
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-proc location {iterm} {
-  set box [[$iterm getInst] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+proc centre { inst } {
+  set box [$inst getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
 
-proc new_net {name} {
+proc new_net { name } {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType SIGNAL
   return $net
 }
 
-proc new_buffer {master name input output x y} {
+proc new_buffer { master name input output x y } {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -21,173 +22,172 @@ proc new_buffer {master name input output x y} {
   return $inst
 }
 
-# The port that a clock pin is driven from, followed back through buffers,
-# inverters and clock gates. Empty where no port is reached.
-proc clock_port {iterm} {
+proc driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer { inst } {
+  regexp {^(BUF|HB\d)} [[$inst getMaster] getName]
+}
+
+# Walks a clock pin back through buffers, inverters and clock gates to its port.
+proc clock_port { iterm } {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+  for { set depth 0 } { $net ne "NULL" && $depth < 32 } { incr depth } {
     set bterms [$net getBTerms]
-    if {[llength $bterms]} {
+    if { [llength $bterms] } {
       return [[lindex $bterms 0] getName]
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
+    set source [driver $net]
+    if { $source eq "NULL" } {
+      break
     }
-    if {$driver eq ""} {
-      return ""
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|HB\d|CKINV)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
     }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
   }
   return ""
 }
 
-# CHAINS OF THIS RUN
-# SCAN_CHAINS gives the first and last chain index of this run, and SCAN_CLOCK
-# the clock port whose flops go on them. Without them every scan_in port gets a
-# chain and every scan flop is stitched.
-set indices {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
-    lappend indices $index
-  }
-}
-set indices [lsort -integer $indices]
-if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
-  lassign $::env(SCAN_CHAINS) first last
-  if {$last eq ""} {
-    set last $first
-  }
-  set indices [lmap index $indices {expr {$index >= $first && $index <= $last ? $index : [continue]}}]
-}
-if {![llength $indices]} {
-  error "no scan_in ports for chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : {}}]"
-}
-foreach index $indices {
-  if {[$block findBTerm "scan_out\[$index\]"] eq "NULL"} {
-    error "scan_in\[$index\] has no scan_out\[$index\]"
-  }
-}
-set clock ""
-if {[info exists ::env(SCAN_CLOCK)]} {
-  set clock $::env(SCAN_CLOCK)
-}
-
-# FLOPS
-set flops {}
-foreach inst [$block getInsts] {
-  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {$clock ne "" && [clock_port [$inst findITerm CLK]] ne $clock} {
-    continue
-  }
-  lappend flops [list {*}[location [$inst findITerm SI]] $inst]
-}
-set chains [llength $indices]
-set count [llength $flops]
-if {!$count} {
-  error "no scan flops on clock '$clock'"
-}
-set longest [expr {int(ceil($count / double($chains)))}]
-puts "Scan chains [lindex $indices 0] to [lindex $indices end]: $count flops[expr {$clock eq {} ? {} : " on $clock"}], at most $longest a chain"
-
-# A chain over the limit is stitched all the same and left to the floorplan check,
-# so that the rest of the layout can go on.
-if {$longest > $::env(SCAN_MAX_CHAIN)} {
-  puts "Scan chains: $count flops need chains of $longest, over the limit of $::env(SCAN_MAX_CHAIN)"
-}
-
-# ORDER BY LOCATION
-# Each chain takes one horizontal band of the flops and snakes through it in rows
-# of about 5 um. Chain lengths differ by one flop at most.
-set flops [lsort -integer -index 1 $flops]
-set row_height [expr {5 * $dbu}]
-set start 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set index [lindex $indices $chain]
-  set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
-  set band [lrange $flops $start [expr {$start + $length - 1}]]
-  incr start $length
-  set rows {}
-  foreach flop $band {
-    dict lappend rows [expr {[lindex $flop 1] / $row_height}] $flop
-  }
-  set order {}
-  set forward 1
-  foreach row [lsort -integer [dict keys $rows]] {
-    set cells [lsort -integer -index 0 [dict get $rows $row]]
-    if {!$forward} {
-      set cells [lreverse $cells]
+# Removes a driver and the buffers and ties behind it that then drive nothing.
+proc remove_driver { iterm } {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  while { $inst ne "NULL" } {
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(BUF|HB\d|TIE)} $master] } {
+      break
     }
-    lappend order {*}[lmap flop $cells {lindex $flop 2}]
-    set forward [expr {!$forward}]
-  }
-
-  # A chain must not end on the first stage of a synchronizer, whose output is
-  # not sampled safely in capture. Such a flop moves one place up the chain.
-  set last [lindex $order end]
-  if {[regexp $::env(SCAN_FIRST_STAGE) [$last getName]]} {
-    set order [lreplace $order end-1 end $last [lindex $order end-1]]
-  }
-
-  # STITCH
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  foreach flop $order {
-    [$flop findITerm SI] connect $net
-    set net [[$flop findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set net [new_net "scan_chain${index}_[$flop getName]"]
-      [$flop findITerm QN] connect $net
+    set output [$inst findITerm [expr { [string match TIE* $master] ? ([string match TIEHI* $master] ? "H" : "L") : "Y" }]]
+    if { [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1 } {
+      break
     }
-  }
-
-  # The RTL ties scan_out low. The tie goes, and a buffer beside the last flop
-  # drives the port.
-  set port [[$block findBTerm "scan_out\[$index\]"] getNet]
-  foreach iterm [$port getITerms] {
-    set inst [$iterm getInst]
-    $iterm disconnect
-    if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+    set next NULL
+    if { ![string match TIE* $master] } {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if { $input ne "NULL" && [llength [$input getITerms]] == 1 && ![llength [$input getBTerms]] } {
+        set next [[lindex [$input getITerms] 0] getInst]
+        odb::dbNet_destroy $input
+      }
+    } else {
+      if { [$output getNet] ne "NULL" } {
+        odb::dbNet_destroy [$output getNet]
+      }
       odb::dbInst_destroy $inst
     }
+    set inst $next
   }
-  lassign [location [[lindex $order end] findITerm QN]] x y
-  new_buffer BUFx2_ASAP7_75t_R "scan_out_buffer$index" $net $port $x $y
-  puts "Scan chain $index: [llength $order] flops"
+}
+
+# FLOPS BY CLOCK
+set domains {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    set port [clock_port [$inst findITerm CLK]]
+    if { $port eq "" } {
+      utl::error FLW 921 "Scan flop [$inst getName] has no clock from a port."
+    }
+    dict lappend domains $port [list {*}[centre $inst] $inst]
+  }
+}
+
+# CHAINS
+# Each group of ports takes the flops of one clock. The flops are cut into bands by height, one a
+# chain, with lengths that differ by one flop at most, and each band is walked in rows of 5 um,
+# turning at each row end.
+set row_pitch [expr { 5 * $dbu }]
+set chain_total 0
+foreach group $::env(SCAN_GROUPS) {
+  lassign [split $group :] first last clock
+  if { ![dict exists $domains $clock] } {
+    utl::error FLW 922 "No scan flop is clocked from $clock."
+  }
+  set flops [lsort -integer -index 1 [dict get $domains $clock]]
+  dict unset domains $clock
+  set chains [expr { $last - $first + 1 }]
+  set length [expr { int(ceil([llength $flops] / double($chains))) }]
+  if { $length > $::env(SCAN_MAX_CHAIN) } {
+    utl::error FLW 923 "$clock has [llength $flops] scan flops, $length a chain over $chains chains."
+  }
+
+  set start 0
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set port_index [expr { $first + $chain }]
+    set size [expr { [llength $flops] / $chains + ($chain < [llength $flops] % $chains ? 1 : 0) }]
+    set band [lrange $flops $start [expr { $start + $size - 1 }]]
+    incr start $size
+    set rows {}
+    foreach flop $band {
+      dict lappend rows [expr { [lindex $flop 1] / $row_pitch }] $flop
+    }
+    set order {}
+    set forward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+      set cells [lsort -integer -index 0 [dict get $rows $row]]
+      if { !$forward } {
+        set cells [lreverse $cells]
+      }
+      lappend order {*}[lmap flop $cells { lindex $flop 2 }]
+      set forward [expr { !$forward }]
+    }
+
+    # A chain must not end on the first stage of a synchronizer, whose output is not sampled
+    # safely in capture, so such a flop trades places with the one before it.
+    if { [regexp $::env(SCAN_FIRST_STAGE) [[lindex $order end] getName]] } {
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+
+    set net [[$block findBTerm "scan_in\[$port_index\]"] getNet]
+    foreach flop $order {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+      if { $net eq "NULL" } {
+        set net [new_net "scan_chain${port_index}_[$flop getName]"]
+        [$flop findITerm QN] connect $net
+      }
+    }
+
+    # The RTL ties the port low. The tie and its buffers go, and a buffer beside the last flop
+    # drives the port.
+    set port [[$block findBTerm "scan_out\[$port_index\]"] getNet]
+    set source [driver $port]
+    if { $source ne "NULL" } {
+      remove_driver $source
+    }
+    lassign [centre [lindex $order end]] x y
+    new_buffer BUFx2_ASAP7_75t_R "scan_out_buffer$port_index" $net $port $x $y
+    puts "Scan chain $port_index on $clock: [llength $order] flops"
+    incr chain_total
+  }
+}
+if { [dict size $domains] } {
+  utl::error FLW 924 "Scan flops on [dict keys $domains] have no chain."
 }
 
 # SCAN ENABLE TREE
-# The tree hangs below the port buffer and covers every sink of scan_en, so a
-# second run for other chains builds it again. Buffers that earlier repairs or
-# runs put on the net go first. Sinks are then clustered by location, 24 to a leaf
-# buffer, and a band buffer drives the leaves of each horizontal band.
+# Buffers that earlier steps put on the net go. The sinks are clustered by location, 24 to a
+# leaf buffer, and a band buffer for each of SCAN_EN_BANDS slices of the height drives the leaves
+# of its band.
 set scan_en [[$block findBTerm scan_en] getNet]
 $scan_en setDoNotTouch 0
-while {[llength [$scan_en getITerms]] == 1} {
-  set only [lindex [$scan_en getITerms] 0]
-  set inst [$only getInst]
-  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-    break
-  }
-  set scan_en [[$inst findITerm Y] getNet]
-  $scan_en setDoNotTouch 0
-}
 set flattened 1
-while {$flattened} {
+while { $flattened } {
   set flattened 0
   foreach iterm [$scan_en getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    if { [$iterm isOutputSignal] || ![is_buffer $inst] } {
       continue
     }
     set below [[$inst findITerm Y] getNet]
@@ -201,47 +201,46 @@ while {$flattened} {
     break
   }
 }
+
 set sinks {}
 foreach iterm [$scan_en getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lappend sinks [list {*}[location $iterm] $iterm]
-  }
+  lappend sinks [list {*}[centre [$iterm getInst]] $iterm]
 }
 set sinks [lsort -integer -index 1 $sinks]
-set bands [expr {max(1, int(ceil([llength $sinks] / 384.0)))}]
-set per_band [expr {int(ceil([llength $sinks] / double($bands)))}]
+set bands $::env(SCAN_EN_BANDS)
+set per_band [expr { int(ceil([llength $sinks] / double($bands))) }]
 set leaves 0
-for {set band 0} {$band < $bands} {incr band} {
-  set group [lsort -integer -index 0 [lrange $sinks [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]]
-  if {![llength $group]} {
+for { set band 0 } { $band < $bands } { incr band } {
+  set group [lsort -integer -index 0 [lrange $sinks [expr { $band * $per_band }] [expr { ($band + 1) * $per_band - 1 }]]]
+  if { ![llength $group] } {
     continue
   }
   set band_net [new_net "scan_en_band$band"]
-  set xs 0
-  set ys 0
-  set clusters 0
-  for {set first 0} {$first < [llength $group]} {incr first 24} {
-    set cluster [lrange $group $first [expr {$first + 23}]]
+  set band_x 0
+  set band_y 0
+  set count 0
+  for { set index 0 } { $index < [llength $group] } { incr index 24 } {
+    set cluster [lrange $group $index [expr { $index + 23 }]]
     set leaf_net [new_net "scan_en_leaf$leaves"]
     set x 0
     set y 0
     foreach sink $cluster {
-      lassign $sink sx sy iterm
+      lassign $sink sink_x sink_y iterm
       $iterm disconnect
       $iterm connect $leaf_net
-      incr x $sx
-      incr y $sy
+      incr x $sink_x
+      incr y $sink_y
     }
-    set x [expr {$x / [llength $cluster]}]
-    set y [expr {$y / [llength $cluster]}]
+    set x [expr { $x / [llength $cluster] }]
+    set y [expr { $y / [llength $cluster] }]
     new_buffer BUFx4_ASAP7_75t_R "scan_en_leaf_buffer$leaves" $band_net $leaf_net $x $y
-    incr xs $x
-    incr ys $y
-    incr clusters
+    incr band_x $x
+    incr band_y $y
+    incr count
     incr leaves
   }
   new_buffer BUFx8_ASAP7_75t_R "scan_en_band_buffer$band" $scan_en $band_net \
-    [expr {$xs / $clusters}] [expr {$ys / $clusters}]
+    [expr { $band_x / $count }] [expr { $band_y / $count }]
 }
 puts "Scan enable: [llength $sinks] sinks, $leaves leaf buffers, $bands band buffers"
 global_connect

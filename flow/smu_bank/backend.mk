@@ -1,6 +1,6 @@
 include tools/backend.mk
 
-.PHONY: bank-cts bank-route bank-final bank-views bank-clock-model bank-signoff bank-routed-picture
+.PHONY: bank-cts bank-route bank-final bank-views bank-clock-model bank-signoff bank-routed-picture bank-final-timing
 
 # Sub-makes read the same files as this one.
 BANK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -23,8 +23,23 @@ bank-final: bank-route
 	cp -p $(BANK_RESULTS)/6_final.gds $(BANK)/final.gds
 	cp -p $(BANK_RESULTS)/6_final.def $(BANK)/final.def
 	cp -p $(BANK_RESULTS)/6_final.v $(BANK)/final.v
-	cat $(BANK)/orfs/reports/asap7/smu_bank/base/6_corners.rpt
-	$(BANK_MAKE) bank-routed-picture
+	$(BANK_MAKE) bank-final-timing bank-routed-picture
+
+# TIMING AND CELL REPORTS
+# Each mode and corner is timed in a session of its own on the extracted wires.
+BANK_REPORTS := $(BANK)/reports
+BANK_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BANK_REPORTS)/final_$(mode)_$(corner).txt))
+
+bank-final-timing: $(BANK_TIMING_REPORTS)
+	cat $^
+
+# $* is MODE_CORNER.
+$(BANK_REPORTS)/final_%.txt: $(BANK)/final.gds flow/report_corner.tcl
+	$(call backend_script,flow/report_corner.tcl,$(@:.txt=.log),\
+	  REPORT_LIBS="$(BANK_CORNER_LIBS_$(lastword $(subst _, ,$*)))" REPORT_ODB=$(BANK_RESULTS)/6_final.odb \
+	  REPORT_SPEF=$(BANK_RESULTS)/6_final.spef REPORT_SDC=constraints/smu_bank_$(firstword $(subst _, ,$*)).sdc \
+	  REPORT_MODE=$(firstword $(subst _, ,$*)) REPORT_CORNER=$(lastword $(subst _, ,$*)) \
+	  REPORT_CELLS=partition REPORT_OUT=$@)
 
 bank-routed-picture:
 	mkdir -p runs

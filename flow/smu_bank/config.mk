@@ -42,7 +42,9 @@ export M6_STRAP         = 0.288 0.096 5.4 0.513
 # SCAN
 export POST_PDN_TCL     = flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export SCAN_GROUPS      = 0:9:clk
 export SCAN_MAX_CHAIN   = 500
+export SCAN_EN_BANDS    = 12
 export SCAN_FIRST_STAGE = [./]meta\b
 
 # PLACEMENT
@@ -97,4 +99,3 @@ export ROUTED_HOLD_MARGIN = 6
 # FINISH
 # The SRAM abstract has no layout, so it stays an empty cell in the GDS.
 export GDS_ALLOW_EMPTY  = $(SRAM_MASTER)
-export POST_FINAL_REPORT_TCL = flow/smu_bank/final_report.tcl

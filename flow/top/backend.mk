@@ -86,12 +86,12 @@ top-timing: $(TOP_TIMING_REPORTS)
 	cat $^
 
 # $* is MODE_CORNER.
-$(TOP_REPORTS)/final_%.txt: $(TOP_BUILD)/final.gds flow/top/report_corner.tcl
-	$(call top_script,flow/top/report_corner.tcl,$(@:.txt=.log),\
+$(TOP_REPORTS)/final_%.txt: $(TOP_BUILD)/final.gds flow/report_corner.tcl
+	$(call top_script,flow/report_corner.tcl,$(@:.txt=.log),\
 	  REPORT_LIBS="$(TOP_CORNER_LIBS_$(lastword $(subst _, ,$*)))" REPORT_ODB=$(TOP_RESULTS)/6_final.odb \
 	  REPORT_SPEF=$(TOP_RESULTS)/6_final.spef REPORT_SDC=constraints/buchu_smu_$(firstword $(subst _, ,$*)).sdc \
 	  REPORT_MODE=$(firstword $(subst _, ,$*)) REPORT_CORNER=$(lastword $(subst _, ,$*)) \
-	  BANK_CLOCK_MODEL=$(BANK_CLOCK_MODEL) REPORT_OUT=$@)
+	  BANK_CLOCK_MODEL=$(BANK_CLOCK_MODEL) REPORT_CELLS=spine REPORT_OUT=$@)
 
 top-routed-picture:
 	mkdir -p runs

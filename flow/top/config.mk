@@ -33,9 +33,10 @@ export PDN_TCL = flow/top/pdn.tcl
 # placement: 24 chains of clk flops on ports 40 to 63 and one of reg_clk flops on port 64. The
 # partitions' chains pass through their own ports.
 export POST_PDN_TCL = flow/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = flow/top/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_GROUPS = 40:63:clk 64:64:reg_clk
 export SCAN_MAX_CHAIN = 500
+export SCAN_EN_BANDS = 16
 export SCAN_FIRST_STAGE = [./]meta\b
 
 # PINS

@@ -67,10 +67,9 @@ TOP_PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_re
 
 # A change of settings, hooks or constraints up to placement imports the netlist again, which
 # redoes every layout stage. The hooks of the later stages are inputs of those stages alone.
-TOP_PLACE_HOOKS := die partitions tapcell pdn pins place_guides channels regions repair_place \
-  scan_stitch
+TOP_PLACE_HOOKS := die partitions tapcell pdn pins place_guides channels regions repair_place
 TOP_LAYOUT_INPUTS := $(foreach hook,$(TOP_PLACE_HOOKS),flow/top/$(hook).tcl) flow/top/config.mk \
-  flow/scan_swap.tcl $(TOP_SDC)
+  flow/scan_swap.tcl flow/scan_stitch.tcl $(TOP_SDC)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB) $(TOP_LAYOUT_INPUTS)
 	touch $(TOP_NETLIST)

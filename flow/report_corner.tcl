@@ -18,10 +18,10 @@ report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 
 # CLOCK FROM THE CORNER PIN
-# Spine registers are timed here. A partition's registers and SRAM clock pins are counted as the
+# At the top, spine registers are timed here. A partition's registers and SRAM clock pins are counted as the
 # arrival at its clk port plus the spread of its published clock model, derated as the
 # constraints derate the late clock path, so those figures are estimates.
-if { $mode eq "func" } {
+if { $mode eq "func" && [info exists ::env(BANK_CLOCK_MODEL)] } {
   set file [open $::env(BANK_CLOCK_MODEL)]
   set model [read $file]
   close $file
@@ -63,7 +63,7 @@ if { $mode eq "func" } {
 }
 
 # CELLS
-# Hold buffers are counted by the repair's instance names. Taps, fillers, decaps and the
+# Hold buffers are counted by the repair's instance names. Taps, fillers, decaps and
 # partitions count in neither share.
 if { $mode eq "func" && $corner eq "SS" } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -88,7 +88,7 @@ if { $mode eq "func" && $corner eq "SS" } {
       set hold_area [expr { $hold_area + $size }]
     }
   }
-  puts $report [format "spine cells %d, area %.1f um2, SLVT %d (%.1f%%), hold buffers %d, %.1f um2 (%.1f%% of cell area)" \
+  puts $report [format "$::env(REPORT_CELLS) cells %d, area %.1f um2, SLVT %d (%.1f%%), hold buffers %d, %.1f um2 (%.1f%% of cell area)" \
     $cells $area $slvt [expr { 100.0 * $slvt / $cells }] $hold $hold_area [expr { 100.0 * $hold_area / $area }]]
 }
 close $report
