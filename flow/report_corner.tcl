@@ -25,8 +25,12 @@ if { $mode eq "func" && [info exists ::env(BANK_CLOCK_MODEL)] } {
   set file [open $::env(BANK_CLOCK_MODEL)]
   set model [read $file]
   close $file
-  set pattern {"CORNER":\s*\{.*?"all_sinks":\s*\{[^\}]*"min_ps":\s*([0-9.]+),\s*"mean_ps":\s*([0-9.]+),\s*"max_ps":\s*([0-9.]+)}
-  if { ![regexp [string map [list CORNER $corner] $pattern] $model -> model_min model_mean model_max] } {
+  # A Tcl expression takes the greed of its first quantifier, so one expression across the
+  # corners can match the last corner. This corner's figures are cut out first.
+  set start [string first "\"$corner\":" $model]
+  set start [expr { $start < 0 ? -1 : [string first {"all_sinks":} $model $start] }]
+  set figures [expr { $start < 0 ? "" : [string range $model $start [string first "\}" $model $start]] }]
+  if { ![regexp {"min_ps":\s*([0-9.]+),\s*"mean_ps":\s*([0-9.]+),\s*"max_ps":\s*([0-9.]+)} $figures -> model_min model_mean model_max] } {
     error "no $corner corner in $::env(BANK_CLOCK_MODEL)"
   }
   set derate 1.05

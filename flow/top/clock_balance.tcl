@@ -18,9 +18,15 @@ estimate_parasitics -placement
 set file [open $::env(BANK_CLOCK_MODEL)]
 set model [read $file]
 close $file
-if { ![regexp {"SS":\s*\{.*?"all_sinks":\s*\{[^\}]*"mean_ps":\s*([0-9.]+)} $model -> bank_insertion] } {
+# A Tcl expression takes the greed of its first quantifier, so one expression across the
+# corners can match the last corner. The slow corner's figures are cut out first.
+set start [string first {"SS":} $model]
+set start [expr { $start < 0 ? -1 : [string first {"all_sinks":} $model $start] }]
+set figures [expr { $start < 0 ? "" : [string range $model $start [string first "\}" $model $start]] }]
+if { ![regexp {"mean_ps":\s*([0-9.]+)} $figures -> bank_insertion] } {
   utl::error FLW 931 "No slow-corner insertion in $::env(BANK_CLOCK_MODEL)."
 }
+puts "Partition insertion at the slow corner: $bank_insertion ps (mean, nominal)"
 set bank_insertion [expr { $bank_insertion * $::env(CLOCK_MODEL_DERATE) }]
 
 proc is_tree_cell { inst } {

@@ -1,0 +1,1 @@
+set_signoff_parts -noise_cures 0
