@@ -108,19 +108,31 @@ proc report_branches { title arrivals } {
 }
 
 # BALANCE
-# Every branch that arrives early gets delay buffers in series ahead of its head, placed beside
-# it, until it is within half a buffer's delay of the latest branch. The buffer's delay is taken
-# from the first one inserted.
+# The partitions hold most of the sinks, so the target is their branches' mean arrival, or the
+# latest spine branch where one arrives later still. It is fixed before any buffer goes in, so a
+# branch that overshoots does not raise it for the others. Every branch that arrives early gets
+# delay buffers in series ahead of its head, placed beside it, until it is within half a buffer's
+# delay of the target. The buffer's delay is taken from the first ones inserted.
 set arrivals [branch_arrivals $branches]
 report_branches "Clock branches before balancing, late arrival at the slow corner:" $arrivals
+set partition_arrivals {}
+set spine_latest 0.0
+dict for {name arrival} $arrivals {
+  if { [string match bank* $name] } {
+    lappend partition_arrivals $arrival
+  } else {
+    set spine_latest [expr { max($spine_latest, $arrival) }]
+  }
+}
+set target [expr { max([tcl::mathop::+ {*}$partition_arrivals] / [llength $partition_arrivals], $spine_latest) }]
+puts [format "Clock branch target: %.1f ps" $target]
 set pad_delay 0.0
 set pads 0
 foreach round {1 2 3} {
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set inserted 0
   dict for {name branch} $branches {
     lassign $branch head pin
-    set gap [expr { $latest - [dict get $arrivals $name] }]
+    set gap [expr { $target - [dict get $arrivals $name] }]
     set count [expr { $pad_delay > 0 ? int(round($gap / $pad_delay)) : ($gap > 10.0 ? 1 : 0) }]
     lassign [$head getLocation] x y
     for { set index 0 } { $index < $count } { incr index } {
