@@ -51,6 +51,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/place_guides.tcl
 # electrical repair of the settled placement.
 export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
+export PRE_RESIZE_TCL = $(TOP_RESIZE_TCL)
 export POST_RESIZE_TCL = flow/top/repair_place.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 # Sign-off read the partition's read data into the landing registers 7 ps worse than the flow,

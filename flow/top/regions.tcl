@@ -101,13 +101,16 @@ fence spine_bottom {^u_resp\.lsu_ldr_|^u_regs\.|^u_rst\.} \
 fence hub_requests {^u_ingress\.(head_|spare_|lh_|ls_|st_ready_q|ld_ready_q)} \
   $inner_left $middle $inner_right $middle centre
 
-# CROSSBAR OUTPUTS BESIDE EACH PARTITION
-# The clock gate of each bank's crossbar registers goes with them.
+# CROSSBAR OUTPUTS AND LANDING REGISTERS BESIDE EACH PARTITION
+# Each bank's crossbar output registers and the landing registers of its read data face the
+# partition's sector pins, whose byte slices run the height of its edge. The clock gates of both
+# groups go with them.
 dict for {index box} $banks {
-  set pattern [format {^u_xbar\.(g_bank\\?\[%d\\?\]\.|st_valid\\?\[%d\\?\])} $index $index]
+  set pattern [format {^(u_xbar\.(g_bank\\?\[%d\\?\]\.|st_valid\\?\[%d\\?\])|u_resp\.g_land\\?\[%d\\?\]\.)} \
+    $index $index $index]
   if { $index % 2 == 0 } {
-    fence crossbar$index $pattern [expr { [$box xMax] + $clearance }] [$box yMin] 0 [$box yMax] right
+    fence bank_edge$index $pattern [expr { [$box xMax] + $clearance }] [$box yMin] 0 [$box yMax] right
   } else {
-    fence crossbar$index $pattern 0 [$box yMin] [expr { [$box xMin] - $clearance }] [$box yMax] left
+    fence bank_edge$index $pattern 0 [$box yMin] [expr { [$box xMin] - $clearance }] [$box yMax] left
   }
 }

@@ -58,7 +58,7 @@ $(TOP_VIEWS)/smu_bank_ff.lib: $(BANK_ODB) $(TOP_VIEWS)/smu_bank_views.sdc flow/t
 # The platform sets its own list of cells not to use, so ours goes on the command line.
 TOP_FLOW_VARIABLES = WORK_HOME=$(TOP_BUILD)/orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
-  BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB=$(abspath $(BANK_LIB))
+  BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB=$(abspath $(BANK_LIB)) TOP_RESIZE_TCL=$(TOP_RESIZE_TCL)
 TOP_FLOW = DESIGN_CONFIG=flow/top/config.mk $(TOP_FLOW_VARIABLES)
 TOP_IMPORTED = -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -69,7 +69,7 @@ TOP_PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_re
 # redoes every layout stage. The hooks of the later stages are inputs of those stages alone.
 TOP_PLACE_HOOKS := die partitions tapcell pdn pins place_guides channels regions repair_place
 TOP_LAYOUT_INPUTS := $(foreach hook,$(TOP_PLACE_HOOKS),flow/top/$(hook).tcl) flow/top/config.mk \
-  flow/scan_swap.tcl flow/scan_stitch.tcl $(TOP_SDC)
+  flow/scan_swap.tcl flow/scan_stitch.tcl $(TOP_RESIZE_TCL) $(TOP_SDC)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB) $(TOP_LAYOUT_INPUTS)
 	touch $(TOP_NETLIST)
