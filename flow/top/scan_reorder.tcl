@@ -7,13 +7,14 @@ set same_before 0
 set same_after 0
 set links 0
 
-# Follows a chain link from a net through buffers. It returns the net that holds the next scan
-# input with that input, or, at the end of the chain, the net to join and the pin or port to join
-# it: the input of the buffer that drives scan_out alone, or the port itself. Buffers on the way
-# can also drive functional logic, so none of them is moved.
+# Follows a chain link from a net through buffers and inverters. It returns the net that holds the
+# next scan input with that input, or, at the end of the chain, the net to join and the pin or port
+# to join it: the input of the buffer that drives scan_out alone, or the port itself. Buffers on
+# the way can also drive functional logic, whose repair trees can be large, so none of them is
+# moved. An inverter on a link only turns the chain's polarity, which the scan check follows.
 proc scan_link { start port } {
   set pending [list $start]
-  for { set visited 0 } { [llength $pending] && $visited < 64 } { incr visited } {
+  for { set visited 0 } { [llength $pending] && $visited < 4096 } { incr visited } {
     set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
       if { [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
@@ -35,7 +36,7 @@ proc scan_link { start port } {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [regexp {^(BUF|HB\d)} [[$inst getMaster] getName]] } {
+      if { [$iterm isInputSignal] && [regexp {^(BUF|HB\d|INV)} [[$inst getMaster] getName]] } {
         set output [[$inst findITerm Y] getNet]
         if { $output ne "NULL" } {
           lappend pending $output
