@@ -25,25 +25,25 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # STORE AND LOAD REQUESTS
-set_input_delay {*}$outside -max 100 [get_ports {st_valid st_row* st_data* st_be* ld_valid ld_row* ld_tag* ld_count*}]
+set_input_delay {*}$outside -max 490 [get_ports {st_valid st_row* st_data* st_be* ld_valid ld_row* ld_tag* ld_count*}]
 set_input_delay {*}$outside -min 0 [get_ports {st_valid st_row* st_data* st_be* ld_valid ld_row* ld_tag* ld_count*}]
-set_output_delay {*}$outside -max 150 [get_ports st_credit]
+set_output_delay {*}$outside -max 420 [get_ports st_credit]
 set_output_delay {*}$outside -min 0 [get_ports st_credit]
 
 # SECTOR-OUT BUS
-set_output_delay {*}$outside -max 250 [get_ports {rd_valid ev_valid rd_tag* rd_data* rd_mask* ev_row*}]
+set_output_delay {*}$outside -max 520 [get_ports {rd_valid ev_valid rd_tag* rd_data* rd_mask* ev_row*}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_valid ev_valid rd_tag* rd_data* rd_mask* ev_row*}]
-set_input_delay {*}$outside -max 150 [get_ports ev_credit]
+set_input_delay {*}$outside -max 330 [get_ports ev_credit]
 set_input_delay {*}$outside -min 0 [get_ports ev_credit]
 
 # CONFIGURATION, STATUS AND RESET
-set_input_delay {*}$outside -max 300 [get_ports {rst_n cfg_clk_en cfg_flush cfg_evict_thresh*}]
+set_input_delay {*}$outside -max 570 [get_ports {rst_n cfg_clk_en cfg_flush cfg_evict_thresh*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_clk_en cfg_flush cfg_evict_thresh*}]
-set_output_delay {*}$outside -max 150 [get_ports {sts_idle sts_walking}]
+set_output_delay {*}$outside -max 500 [get_ports {sts_idle sts_walking}]
 set_output_delay {*}$outside -min 0 [get_ports {sts_idle sts_walking}]
 
 # SCAN CHAINS
-set_input_delay {*}$outside -max 1000 [get_ports scan_in*]
+set_input_delay {*}$outside -max 1580 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 1000 [get_ports scan_out*]
+set_output_delay {*}$outside -max 1550 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -16,47 +16,48 @@ name = "shift"
 sdc = ["constraints/smu_bank_shift.sdc"]
 
 # PORT BUDGETS
-# Written from the spine legs; flat timing of both levels checks them.
+# The spine's measured legs with 40 ps of margin; flat timing of both levels checks them.
+# st_credit and sts_* share one entry at the smaller of their budgets (420 and 500 ps).
 
 [[timing.port]]
 name = ["st_*", "ld_*"]
-input_ns = [0.0, 0.1]
+input_ns = [0.0, 0.49]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["cfg_*", "rst_n"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.57]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["ev_credit"]
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.33]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["st_credit", "sts_*"]
-output_ns = [0.0, 0.15]
+output_ns = [0.0, 0.42]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["rd_*", "ev_valid", "ev_row*"]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.52]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["scan_in*"]
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.58]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 0.15]
+output_ns = [0.0, 0.55]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
