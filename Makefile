@@ -169,7 +169,9 @@ ci-bank: ci-bank-flow
 
 # BENCH
 # Every run that design.json lists, in the simulator, with the kit's clock gate
-# model. Each run has its own log, and all of them run before the verdict.
+# model. Each run has its own log, and all of them run before the verdict. The
+# bench prints its verdict as the last line and the simulator exits 0 either way,
+# so a run passes only on both.
 BENCH := build/bench
 
 bench:
@@ -182,7 +184,8 @@ bench:
 	while read -r plusargs; do \
 	  run=$$((run + 1)); \
 	  log=$(BENCH)/run$$run.log; \
-	  if $(call simulate,$$bench_top,$$sources,$$includes,$$plusargs) > $$log 2>&1; then \
+	  if $(call simulate,$$bench_top,$$sources,$$includes,$$plusargs) > $$log 2>&1 \
+	    && tail -1 $$log | grep -qx "BENCH PASS"; then \
 	    verdict=PASS; passed=$$((passed + 1)); \
 	  else \
 	    verdict=FAIL; failed=$$((failed + 1)); \
@@ -198,29 +201,54 @@ model:
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the partition to GDS, its views and its sign-off, then the
-# top to GDS and its sign-off, then the project's own checks.
+# top to GDS and its sign-off, then the project's own checks. The run's commit is
+# written first, for the hand-off manifest; RUN names the run.
+RUN ?= signoff
+RUN_FILE := build/run.txt
+
 signoff:
+	mkdir -p build
+	echo "run=$(RUN) commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo -modified)" > $(RUN_FILE)
 	$(MAKE) --no-print-directory bank-final bank-views bank-clock-model
 	$(MAKE) --no-print-directory bank-signoff
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory cells
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory checks
 
+# PLACED CELLS BY CLASS
+cells:
+	python3 scripts/cell_classes.py --lef $(BANK)/views/smu_bank.lef --json build/cells.json \
+	  $(TOP_BUILD)/final.def $(BANK)/final.def
+
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlists, parasitics and constraints of both levels, with the
-# partition's clock model. The parasitics are those that sign-off extracted.
+# Every view comes from the databases and sign-off outputs of the last make signoff,
+# and none may be older than its level's database.
 HANDOFF := build/handoff
+TOP_DATABASE := $(TOP_RESULTS)/6_final.odb
+BANK_DATABASE := $(BANK_RESULTS)/6_final.odb
+SIGNOFF_BANK := build/signoff/smu_bank
+SIGNOFF_TOP := build/signoff/buchu_smu
+handoff_copy = --copy $(1) $(2) $(3)
 
 handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/smu_bank $(HANDOFF)/buchu_smu
-	cp build/smu_bank/final.gds build/smu_bank/final.v build/smu_bank/final.def $(HANDOFF)/smu_bank/
-	cp build/smu_bank/views/smu_bank.lef build/smu_bank/views/smu_bank_*.lib $(HANDOFF)/smu_bank/
-	cp build/smu_bank/views/smu_bank_clock.json $(HANDOFF)/smu_bank/
-	cp build/signoff/smu_bank/parasitics/*.spef $(HANDOFF)/smu_bank/
-	cp constraints/smu_bank_*.sdc $(HANDOFF)/smu_bank/
-	cp build/buchu_smu/final.gds build/buchu_smu/final.v build/buchu_smu/final.def $(HANDOFF)/buchu_smu/
-	cp build/signoff/buchu_smu/parasitics/*.spef $(HANDOFF)/buchu_smu/
-	cp constraints/buchu_smu_*.sdc $(HANDOFF)/buchu_smu/
-	ls -R $(HANDOFF)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	python3 scripts/handoff.py --out $(HANDOFF) --run $(RUN_FILE) \
+	  $(call handoff_copy,smu_bank/smu_bank.gds,$(BANK)/final.gds,$(BANK_DATABASE)) \
+	  $(call handoff_copy,smu_bank/smu_bank.lef,$(BANK)/views/smu_bank.lef,$(BANK_DATABASE)) \
+	  $(foreach corner,SS TT FF,$(call handoff_copy,smu_bank/smu_bank_$(corner).lib,$(BANK)/views/smu_bank_$(corner).lib,$(BANK_DATABASE))) \
+	  $(call handoff_copy,smu_bank/smu_bank.v,$(SIGNOFF_BANK)/layout/final.v,$(BANK_DATABASE)) \
+	  $(foreach corner,SS TT FF,$(call handoff_copy,smu_bank/smu_bank_$(corner).spef,$(SIGNOFF_BANK)/parasitics/$(corner).spef,$(BANK_DATABASE))) \
+	  $(foreach mode,func shift,$(call handoff_copy,smu_bank/smu_bank_$(mode).sdc,constraints/smu_bank_$(mode).sdc,constraints/smu_bank_$(mode).sdc)) \
+	  --budgets smu_bank/smu_bank_budgets constraints/smu_bank_func.sdc doc/plan.rst \
+	  --clock-model smu_bank $(BANK)/views/smu_bank_clock.json \
+	  $(call handoff_copy,buchu_smu/buchu_smu.gds,$(TOP_BUILD)/final.gds,$(TOP_DATABASE)) \
+	  $(call handoff_copy,buchu_smu/buchu_smu.v,$(SIGNOFF_TOP)/layout/final.v,$(TOP_DATABASE)) \
+	  $(foreach corner,SS TT FF,$(call handoff_copy,buchu_smu/buchu_smu_$(corner).spef,$(SIGNOFF_TOP)/parasitics/$(corner).spef,$(TOP_DATABASE))) \
+	  $(foreach mode,func shift,$(call handoff_copy,buchu_smu/buchu_smu_$(mode).sdc,constraints/buchu_smu_$(mode).sdc,constraints/buchu_smu_$(mode).sdc)) \
+	  $(call handoff_copy,flat/buchu_smu_flat.v,$(CHECKS)/buchu_smu_flat.v,$(TOP_DATABASE)) \
+	  $(foreach corner,SS TT FF,$(call handoff_copy,flat/clock_$(corner).rpt,$(CHECKS)/flat_top/clock_$(corner).log,$(TOP_DATABASE))) \
+	  $(foreach run,func_SS func_FF shift_SS shift_FF,$(call handoff_copy,flat/timing_$(run).rpt,$(CHECKS)/flat_top/timing_$(run).log,$(TOP_DATABASE)))
+	cat $(HANDOFF)/MANIFEST
 
-.PHONY: signoff handoff
+.PHONY: signoff handoff cells

@@ -91,12 +91,17 @@ FLAT_SDC_PREFIX := constraints/smu_bank
 FLAT_BLOCK :=
 else
 FLAT_TOP := buchu_smu
-FLAT_NETLISTS := $(CHECK_TOP)/layout/final.v $(CHECK_BANK)/layout/final.v
+FLAT_NETLISTS := $(CHECKS)/buchu_smu_flat.v
 FLAT_PARASITICS := - $(CHECK_TOP)/parasitics $(foreach bank,0 1 2 3,u_bank$(bank) $(CHECK_BANK)/parasitics)
 FLAT_SDC_PREFIX := constraints/buchu_smu
 FLAT_BLOCK := smu_bank
 endif
 FLAT := $(CHECKS)/flat_$(FLAT_LEVEL)
+
+# The whole slice in one netlist: the top's, then the partition's module.
+$(CHECKS)/buchu_smu_flat.v: $(CHECK_TOP)/layout/final.v $(CHECK_BANK)/layout/final.v
+	mkdir -p $(@D)
+	cat $^ > $@
 
 # $(call flat_variables,mode,corner,role)
 flat_variables = FLAT_LIBS="$(call corner_libs,$(2))" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP=$(FLAT_TOP) \
@@ -106,7 +111,7 @@ flat_variables = FLAT_LIBS="$(call corner_libs,$(2))" FLAT_NETLISTS="$(FLAT_NETL
 # Setup is judged at the slow corner and hold at both.
 FLAT_RUNS := func:SS:slow func:FF:fast shift:SS:slow shift:FF:fast
 
-check-flat-timing: check-libraries
+check-flat-timing: check-libraries $(FLAT_NETLISTS)
 	mkdir -p $(FLAT)
 	@failed=0; \
 	for run in $(FLAT_RUNS); do \
@@ -119,7 +124,7 @@ flat-timing-run:
 	$(call flat_session,scripts/flat_timing.tcl,$(FLAT)/timing_$(MODE)_$(CORNER).log,$(call flat_variables,$(MODE),$(CORNER),$(ROLE)))
 
 # FLAT CLOCKS
-check-flat-clock: check-libraries
+check-flat-clock: check-libraries $(FLAT_NETLISTS)
 	mkdir -p $(FLAT)
 	@failed=0; \
 	for corner in SS FF TT; do \

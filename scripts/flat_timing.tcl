@@ -44,14 +44,26 @@ foreach side $sides {
   set check [dict get {max setup min hold} $side]
   set worst [sta::worst_slack_cmd $side]
   set total [sta::total_negative_slack_cmd $side]
+  # The paths come one a group, so the worst is taken over all of them.
   set inner [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-    -path_delay $side -group_path_count 1]
-  set inner_worst [expr {[llength $inner] ? "[ps [[lindex $inner 0] slack]] ps" : "none"}]
+    -path_delay $side -group_path_count 1 -sort_by_slack]
+  set inner_worst none
+  set inner_slack 1e9
+  foreach path $inner {
+    if {[$path slack] < $inner_slack} {
+      set inner_slack [$path slack]
+      set inner_worst "[ps $inner_slack] ps at [get_full_name [$path pin]]"
+    }
+  }
+  if {![llength $inner]} {
+    puts "$mode $corner $check: no path between registers"
+    incr failed
+  }
   puts "$mode $corner $check: worst [ps $worst] ps, total negative [ps $total] ps, worst between registers $inner_worst"
   if {$worst < 0} {
     incr failed
-    report_checks -path_delay $side -group_path_count 5 -digits 1
   }
+  report_checks -path_delay $side -group_path_count 5 -sort_by_slack -digits 1
 }
 
 # PORT LEGS
@@ -102,6 +114,7 @@ if {$::env(FLAT_BLOCK) ne ""} {
       }
       set leg -1e9
       set setup 1e9
+      set longest ""
       foreach leaf $leaves {
         lassign [arrival $leaf] early late
         if {$late eq ""} {
@@ -109,9 +122,13 @@ if {$::env(FLAT_BLOCK) ne ""} {
         }
         set slack [get_property $leaf slack_max]
         if {$direction eq "input"} {
-          set leg [expr {max($leg, $late - $mean)}]
+          set this [expr {$late - $mean}]
         } else {
-          set leg [expr {max($leg, $mean + $period - $uncertainty - ($late + $slack))}]
+          set this [expr {$mean + $period - $uncertainty - ($late + $slack)}]
+        }
+        if {$this > $leg} {
+          set leg $this
+          set longest [get_full_name $leaf]
         }
         set setup [expr {min($setup, $slack)}]
       }
@@ -120,9 +137,10 @@ if {$::env(FLAT_BLOCK) ne ""} {
       set verdict [expr {$leg > $budget ? "over" : ""}]
       if {$leg > $budget} {
         incr over
+        incr failed
       }
-      puts [format "%-8s %-6s %-34s %8.1f %8.1f %8.1f %8s %s" [get_name $instance] $direction \
-        [string range [join [lrange $patterns 0 2]] 0 33] $budget $leg $setup $hold $verdict]
+      puts [format "%-8s %-6s %-34s %8.1f %8.1f %8.1f %8s %-4s %s" [get_name $instance] $direction \
+        [string range [join [lrange $patterns 0 2]] 0 33] $budget $leg $setup $hold $verdict $longest]
     }
   }
   puts "$over port groups over their budget"
