@@ -171,8 +171,13 @@ Bytes that are not valid read as 0 with mask bit 0.
   sixth rising edge after ``n`` and the edge at which the LSU samples ``lsu_ldr_*``.
 - It is answered at exactly edge ``n+6`` when it meets no contention. In particular this holds for
   any stream of loads while no store has been accepted and no L2 write sent for 32 cycles, every L2
-  credit is back, every bank is active and its disable bit is 0, and ``EVICT_THRESH``,
-  ``BANK_DISABLE`` and the resets have not changed for 600 cycles.
+  credit is back, no flush is requested or running, every bank is active and its disable bit is 0,
+  and ``EVICT_THRESH``, ``BANK_DISABLE`` and the resets have not changed for 600 cycles. A flush
+  counts from the rise of ``reg_req`` for its ``FLUSH`` write, because it starts to send dirty
+  sectors before the write is acknowledged.
+- While a flush sends the only dirty sector of a bank, and no other store or load is in flight in
+  the slice, a load of another sector of that bank is answered at edge ``n+6`` or ``n+7``. The
+  eviction holds such a load back by at most one cycle.
 - Responses to loads of one bank come in the order in which the loads were accepted. The order
   between banks is free.
 - A response that is ready for its slot at edge ``n+6`` takes it only if no earlier response of
