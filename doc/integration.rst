@@ -1,0 +1,401 @@
+Buchu-SMU integration notes
+===========================
+
+Buchu-SMU is delivered as one hard block, ``buchu_smu``, built in ASAP7 for a 909 ps core clock.
+Four copies of the hardened partition ``smu_bank`` sit in two rows on either side of a vertical
+spine, and the spine holds the ingress, crossbar, response queues, L2 arbiter, register port and
+reset logic. The behaviour at the pins is given in the Buchu-SMU interface specification and the
+structure in the Buchu-SMU implementation plan. These notes cover what the chip around the slice
+must provide and what the hand-off holds.
+
+Every figure that a new layout can change is kept in the table under Measured figures, with the
+run that gave it. The latest records are runs 9 (``smu_bank``) and 10 (``buchu_smu``), both
+rebuilt from a clean checkout at commit 24ec5ad.
+
+Outline and pins
+----------------
+
+The die follows from the partition outline. Its width is two partitions and the 80 um spine,
+rounded up to whole sites, and its height is two partitions and two channels of 37 rows, with a
+0.54 um margin on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - partition outline
+     - 58.806 x 218.16
+   * - core (3,660 sites wide, channels of 9.99 um)
+     - 197.64 x 456.30
+   * - die
+     - 198.72 x 457.38
+
+Signals are routed on M2 to M7 and the top's signal pins are on M4 and M6 (left edge) and on M5
+and M7 (bottom and top edges). M8 and M9 carry the supply only. The pins are constrained to the
+spans below, measured from the lower-left corner of the die. The pin placer sets the order within
+a span, so the top's DEF is the reference for each pin's position. The right edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - edge
+     - span (um)
+     - ports
+   * - left
+     - at 0.5, on M4
+     - ``clk``
+   * - left
+     - 1.0 to 10.03
+     - ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+   * - bottom
+     - 39.346 to 58.846
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - bottom
+     - 59.846 to 138.874
+     - every ``lsu_*`` port
+   * - top
+     - 59.846 to 138.874
+     - every ``l2_*`` port
+
+The left-edge spans lie beside the lower channel, the bottom spans under the left partition and
+under the spine, and the L2 span over the spine.
+
+Partition and its instances
+---------------------------
+
+``smu_bank`` holds a column of five ``fakeram_256x64`` macros on its outer edge. All its signal
+pins are on M4 on the edge that faces the spine, and its supply pins are on M6. Its abstract
+blocks M1 to M6 over the whole outline, so the top crosses a partition only on M7 and the supply
+layers above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+   * - ``u_bank0``
+     - lower left
+     - R0
+   * - ``u_bank1``
+     - lower right
+     - MY
+   * - ``u_bank2``
+     - upper left
+     - MX
+   * - ``u_bank3``
+     - upper right
+     - R180
+
+The mirroring turns every copy's pins towards the spine and puts every control end and clock port
+at the die's mid-height. The left copies start at x = 0.54 um and the right ones at 139.374 um.
+The lower row is placed up to one track period below its slot (y = 10.53 um) and the upper row at
+y = 238.68 um, at the heights that put the partitions' M4 pins on the top's M4 tracks.
+
+Clocks
+------
+
+``clk`` enters at the lower-left corner. A buffered trunk of SLVT buffers, one every 45 um on M7
+with twice the normal width and spacing, runs along the lower channel to the spine's centre line
+and up it to a root at mid-height. From the root one buffer drives each partition clock port.
+The spine's hub group and its clock gates take taps beside the root, and buffered branches run
+down and up the spine to its bottom and top groups. The spine flops that exchange data with the
+banks hang from the same root, so OCV acts only on the branches.
+
+The slice therefore presents a large insertion delay at its clock pin, given under Measured
+figures as the latest arrival at any flop or SRAM clock pin with the 5% derate, and the skew over
+all of them. The
+plan's targets are 600 ps and 100 ps. Both are missed at SS on runs 9 and 10 and are on the
+pending list.
+
+The port budgets below are counted from the mean clock arrival at the slice's own registers. The
+chip's clock tree must therefore clock the LSU and L2 registers that face the slice at that
+arrival, which lies between the earliest and the latest arrival of the slice (the earliest is the
+insertion less the skew). The mean itself at the top level is not in the records.
+
+``reg_clk`` enters on the left edge beside ``rst_n``. It is timed at 10 ns and is asynchronous to
+``clk``. The register port's request, direction, address and data are registered on ``reg_clk``
+beside the pins, the request and acknowledge cross through two-flop synchronizers, and every path
+between the two clocks is bounded by one core period (909 ps) with no hold check. ``reg_clk`` has
+its own tree. Its insertion and skew are not yet measured, and a clock faster than 10 ns is not
+covered by the constraints.
+
+Port budgets
+------------
+
+The budgets are the specification's and are written in the top's functional and shift
+constraints. Each is the part of the cycle that the other side takes, counted from the mean clock
+arrival at the slice's registers. Setup uncertainty is 27 ps and hold uncertainty 8 ps, and every
+path carries a 5% derate, so the slice keeps the period less the budget and 27 ps for its own
+part of each path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 10 14 8 14
+
+   * - interface
+     - ports
+     - clock
+     - budget
+     - driver
+     - load
+     - slice's part
+   * - LSU
+     - every ``lsu_*`` input and output
+     - ``clk``
+     - 350 ps
+     - BUFx2_ASAP7_75t_R
+     - 5 fF
+     - 532 ps
+   * - L2
+     - ``l2_credit``, ``l2_drained`` in, ``l2_wr_*`` out
+     - ``clk``
+     - 500 ps
+     - BUFx2_ASAP7_75t_R
+     - 10 fF
+     - 382 ps
+   * - register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 4 ns
+     - BUFx2_ASAP7_75t_R
+     - 5 fF
+     - 5,973 ps
+   * - scan, ``func``
+     - ``scan_in``, ``scan_out``
+     - ``clk``, ``reg_clk`` for chain 64
+     - 1 ps
+     - BUFx2_ASAP7_75t_R
+     - 5 fF
+     - 881 ps (9,972 ps on chain 64)
+   * - scan, ``shift``
+     - ``scan_in``, ``scan_out``
+     - both at 10 ns
+     - 1 ns
+     - BUFx2_ASAP7_75t_R
+     - 5 fF
+     - 8,973 ps
+
+For an input, the other side's clock-to-output and its wire to the pin must fit in the budget. For
+an output, the other side's wire from the pin and its setup must fit in it. Every minimum delay is
+0, so an input must not change before the mean clock arrival and the other side needs no hold
+time beyond that edge. Every input is assumed to be driven by the kit's BUFx2 (RVT), and every
+output sees the load in the table. The L2 inputs go straight into registers at the top edge and
+the L2 outputs leave from registers there. The store and load requests are registered at the hub,
+at mid-height, and the load responses leave from registers at the bottom of the spine.
+
+``rst_n`` and ``reg_rst_n`` are bounded by 909 ps from their pins, regardless of clock latency,
+and have no hold check. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in
+``shift``.
+
+Note that the constraints source the sign-off command's SDC procedures (``sdc.tcl``), which find
+the register whose clock arrival is nearest the mean and use it as the reference pin of every
+budget. A timer without those procedures needs that reference set by hand.
+
+Resets
+------
+
+``rst_n`` belongs to ``clk`` and ``reg_rst_n`` to ``reg_clk``. Both are asserted asynchronously
+and released through a two-flop synchronizer. ``rst_n`` lowers the ready outputs at once, and the
+core then takes the reset synchronously from the synchronizer, through one more registered stage
+to the spine and the partitions. The clocks must therefore run while the resets are low.
+
+We expect the chip to start the slice as follows:
+
+#. Lower ``rst_n`` and ``reg_rst_n`` with both clocks running. ``reg_rst_n`` stays low for at
+   least 4 ``reg_clk`` cycles and ``reg_req`` is low meanwhile. The specification sets no minimum
+   for ``rst_n``, and the testbench holds it for 4 to 24 core edges, so no shorter pulse has been
+   simulated.
+#. Release the resets in either order. Each can also be applied alone later.
+#. After ``rst_n`` rises, every bank clears its 256 rows. ``lsu_st_ready`` and ``lsu_ld_ready``
+   stay low and rise 256 to 320 cycles after the release, and ``STATUS[0]`` reads 1 until then.
+   A request held at the pins is taken at the first edge at which its ready is high.
+#. The L2 credit count stays at 0 and returned credits are ignored, without an error, until
+   ``l2_drained`` is sampled high at a rising edge after the reset. The count then starts at 16,
+   and a credit returned at that same edge is ignored as well. No L2 write leaves before that edge.
+
+The L2 side must raise ``l2_drained`` whenever it holds no write of this slice and has no credit
+return pending, after power-up as much as after a later reset. The slice never sends a write to L2
+while ``l2_drained`` has not been seen high since the last reset.
+
+A core reset alone loses every sector, every load in flight and every dirty byte, and loads in
+flight get no response. A register access raised while ``rst_n`` is low is acknowledged after the
+reset and then carried out. ``reg_rst_n`` alone leaves the configuration and the core running.
+
+Test
+----
+
+Both levels have full scan. ``scan_en`` is the shift enable, the test enable of every clock gate
+and the signal that holds the SRAM chip enables off during shift. ``test_mode`` bypasses the two
+reset synchronizers, so in test ``rst_n`` and ``reg_rst_n`` reach the registers straight from
+their pins. The four synchronizer flops are the only flops off the chains, and the SRAMs are not
+tested by scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - chains
+     - clock
+   * - ``scan_in[10*b+9:10*b]``, ``scan_out[10*b+9:10*b]``
+     - 10 in ``u_bank``\ *b* (*b* = 0 to 3), passed straight through the partition's ports
+     - ``clk``
+   * - ``scan_in[63:40]``, ``scan_out[63:40]``
+     - 24 in the spine
+     - ``clk``
+   * - ``scan_in[64]``, ``scan_out[64]``
+     - 1 in the spine
+     - ``reg_clk``
+
+That makes 65 chains, 25 of them in the spine, with at most 500 flops in each. The chains are
+stitched by placement, so their order changes with every layout and the hand-off netlists are the
+reference for it. In ``shift`` both clocks are timed at 10 ns. The project's scan check traces every
+chain in the routed netlists and shifts it in simulation with both clocks tied together and both
+resets high. No test patterns have been generated, so no fault coverage has been measured.
+
+Supply
+------
+
+The slice has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the vertical M9 straps of
+its grid, each a pin along its whole length. The grid is built as follows:
+
+- M9 and M8 straps 1.6 um wide, 1.0 um apart within a pair, one pair every 10.8 um at an offset
+  of 2.0 um
+- M7 straps 0.544 um wide, a pair every 10.8 um, landing on the partitions' M6 supply pins
+- M5 and M6 straps over the spine and the channels, and the M1 and M2 rails of the cell rows
+- inside each partition, M1 and M2 rails and M5 and M6 straps, which run on over the SRAMs and
+  land on their M4 rails
+
+The static drop limit of 3% is split as 1.0% in the partition and 2.0% at the top, because the
+drops of the two levels add. The measured drops of both levels and their sum are given under
+Measured figures. The top's figure takes every M9 supply pin as an ideal source, so the chip must
+connect every strap, and any drop in the chip's own grid comes on top. Each active SRAM is counted
+at 1.5 mW, because its model carries no power, so every drop figure is an estimate.
+
+Power
+-----
+
+Power is measured on the testbench's workload (one single-sector store per cycle spread over the
+four banks, threshold 0, every L2 credit back 8 edges after its write) at 909 ps, at the typical
+corner. The partition counts each of its five SRAMs at 1.5 mW, and the top counts every partition
+copy at the partition's own figure. Both figures are therefore estimates, and they are given under
+Measured figures. Power at the slow and fast corners and its split by supply pin are not yet
+measured.
+
+Estimates
+---------
+
+The ``fakeram_256x64`` macro comes with an abstract and a typical-only timing view. The figures
+below rest on it and are estimates:
+
+- every setup and hold figure of a path that starts or ends at an SRAM, at every corner (the
+  constraints derate the macro by 10% for it)
+- the partition's timing views at SS and FF, whose SRAM arcs are the typical ones
+- the clock arrival at the SRAM clock pins
+- power and static drop of both levels
+
+Hand-off
+--------
+
+``make handoff`` gathers the views below into ``build/handoff``. It copies the outputs of
+``make signoff``, including the parasitics that the sign-off command extracted, so it needs a full
+sign-off of both levels first. No run record lists a hand-off yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``smu_bank/final.gds``
+     - partition layout, with the SRAMs as empty cells
+   * - ``smu_bank/final.def``, ``smu_bank/final.v``
+     - routed partition and its netlist with the scan chains
+   * - ``smu_bank/smu_bank.lef``
+     - partition abstract
+   * - ``smu_bank/smu_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - partition timing views, written from the routed partition with scan left free, so that
+       they hold the shift paths too
+   * - ``smu_bank/smu_bank_clock.json``
+     - partition clock model, the insertion from its ``clk`` port to its flops and SRAM clock pins
+       (minimum, mean, maximum) at SS, TT and FF, without derates
+   * - ``smu_bank/*.spef``
+     - partition parasitics, one file per corner
+   * - ``smu_bank/smu_bank_func.sdc``, ``_shift.sdc``, ``_flow.sdc``
+     - partition constraints by mode, which hold its port budgets
+   * - ``buchu_smu/final.gds``
+     - slice layout with the partition layout merged in and the SRAMs as empty cells
+   * - ``buchu_smu/final.def``, ``buchu_smu/final.v``
+     - routed top and its netlist, with the partitions as instances of ``smu_bank``
+   * - ``buchu_smu/*.spef``
+     - top parasitics, one file per corner
+   * - ``buchu_smu/buchu_smu_func.sdc``, ``_shift.sdc``
+     - top constraints by mode, which hold the port budgets above
+
+The SRAM views (abstract, timing view and simulation model) belong to the ASAP7 platform and are
+not copied. The following are not yet in the hand-off:
+
+- a flat netlist of the slice
+- an abstract and a timing view of the top
+- the flat timing and flat clock reports and the setup and hold reports, which the project's
+  checks and the sign-off command write into their own folders under ``build/``
+- a manifest with a checksum of every file
+
+Measured figures
+----------------
+
+The sign-off figures come from the records of runs 9 and 10, where run 9 repeats the layout of
+run 6 and run 10 that of run 8. The others come from the project's own checks (``make checks``) on
+the same layouts (Buchu-SMU, section Targets and results). A figure that rests on the
+SRAM model is an estimate, as given under Estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - figure
+     - value
+     - run
+   * - die area of the slice, of the partition
+     - 90,890.6 um2, 12,829.1 um2
+     - 10, 6 and 9
+   * - clock insertion from the ``clk`` pin, latest sink
+     - 601.3 ps SS (600 missed), 461.3 ps TT, 385.9 ps FF
+     - ``make check-flat-clock`` on 9 and 10
+   * - clock skew over every flop and SRAM clock pin
+     - 116.5 ps SS (100 missed), 92.5 ps TT, 79.7 ps FF
+     - ``make check-flat-clock`` on 9 and 10
+   * - partition's mean clock arrival at its port registers, from its ``clk`` port
+     - 245.6 ps SS, 187.2 ps TT, 155.4 ps FF
+     - 6, same layout as 9
+   * - setup slack at SS and hold slack at FF, top alone with the port budgets
+     - +16.9 ps, +9.7 ps
+     - 10
+   * - flat timing, port paths between the levels
+     - setup -30.3 ps SS, hold -24.4 ps SS and -22.0 ps FF (missed, pending)
+     - ``make check-flat-timing`` on 9 and 10
+   * - static drop, partition
+     - 0.57% VDD, 0.54% VSS (limit 1.0%)
+     - 9
+   * - static drop, top
+     - 0.98% VDD, 0.85% VSS (limit 2.0%)
+     - 10
+   * - static drop, both levels
+     - 1.55% VDD, 1.39% VSS (limit 3%)
+     - ``make check-ir`` on 9 and 10
+   * - power at TT on the workload, partition and slice
+     - 30.1 mW, 140.2 mW
+     - 6 and 9, 10
+   * - longest scan chain, partition and spine
+     - 451, 447 flops
+     - ``make check-scan`` on 9 and 10
+   * - stores per cycle on the workload, peak L2 writes outstanding
+     - 1.0, 8
+     - 10
+
+The mean clock arrival at the top's own registers, the insertion and skew of ``reg_clk``, the
+length of every chain other than the longest, and power at the slow and fast corners are not yet
+measured.
