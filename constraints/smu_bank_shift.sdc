@@ -37,8 +37,11 @@ set_input_delay {*}$outside -max 330 [get_ports ev_credit]
 set_input_delay {*}$outside -min 0 [get_ports ev_credit]
 
 # CONFIGURATION, STATUS AND RESET
-set_input_delay {*}$outside -max 570 [get_ports {rst_n cfg_clk_en cfg_flush cfg_evict_thresh*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_clk_en cfg_flush cfg_evict_thresh*}]
+# The reset and the clock enable reach the partition's root clock gate, whose clock is early.
+set_input_delay {*}$outside -max 410 [get_ports {rst_n cfg_clk_en cfg_flush}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_clk_en cfg_flush}]
+set_input_delay {*}$outside -max 570 [get_ports cfg_evict_thresh*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_evict_thresh*]
 set_output_delay {*}$outside -max 500 [get_ports {sts_idle sts_walking}]
 set_output_delay {*}$outside -min 0 [get_ports {sts_idle sts_walking}]
 

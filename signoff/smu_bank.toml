@@ -26,7 +26,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["cfg_*", "rst_n"]
+name = ["rst_n", "cfg_clk_en", "cfg_flush"]
+input_ns = [0.0, 0.41]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["cfg_evict_thresh*"]
 input_ns = [0.0, 0.57]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
