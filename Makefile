@@ -208,7 +208,7 @@ RUN_FILE := build/run.txt
 
 signoff:
 	mkdir -p build
-	echo "run=$(RUN) commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo -modified)" > $(RUN_FILE)
+	echo "run=$(RUN) commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs/*.png' || echo -modified)" > $(RUN_FILE)
 	$(MAKE) --no-print-directory bank-final bank-views bank-clock-model
 	$(MAKE) --no-print-directory bank-signoff
 	$(MAKE) --no-print-directory top-final
