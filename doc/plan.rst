@@ -288,37 +288,53 @@ Partition interface
      - 1
      - the bank holds no work, and the init walk is running
 
-The partition's port budgets follow from the spine legs. They are written in the partition's
-constraints, counted from the mean clock arrival at the registers, and flat timing across both
-levels checks them.
+The partition's port budgets are written in its constraints, counted from the mean clock arrival
+at its registers, and flat timing across both levels checks them. Each budget is the time that
+the spine takes outside the partition: for an input, from the mean clock arrival at the
+partition's registers to the arrival at its first cell, and for an output, from its last cell to
+the capturing register, setup included. We measured these legs at SS in flat timing of the top
+of run 13 (its clock balanced to the partition, crosstalk cures off, landing registers fenced),
+took the largest of the four copies, added 40 ps and rounded up to 10 ps. The 40 ps covers the
+change between layouts of the top. The legs are long because a spine register's clock-to-output
+at SS is about 120 ps and the crossbar and landing fences run the partition's full height, while
+the paths inside the partition are short.
 
 .. list-table:: Partition port budgets in ``func``
    :header-rows: 1
 
    * - ports
+     - largest leg (run 13)
      - budget
-     - reason
    * - ``st_*``, ``ld_*`` (in)
-     - 100 ps
-     - driven by spine registers beside the pins: clock-to-output of about 60 ps, wire and port
-       buffer
-   * - ``cfg_*``, ``rst_n`` (in)
-     - 300 ps
-     - registers of the bank states at the hub and of the reset tree and configuration at the
-       spine bottom, up to about 230 um away
-   * - ``ev_credit`` (in)
-     - 150 ps
-     - the bank's eviction holding register at the hub, about 60 um away
-   * - ``st_credit``, ``sts_*`` (out)
-     - 150 ps
-     - hub registers nearby
+     - 445 ps
+     - 490 ps
+   * - ``st_credit`` (out)
+     - 380 ps
+     - 420 ps
    * - ``rd_*``, ``ev_valid``, ``ev_row`` (out)
-     - 250 ps
-     - the far byte slice is about 230 um from the hub landing register: about 160 ps of buffered
-       wire, 25 ps of setup and margin
-   * - ``scan_in``, ``scan_out``
-     - 150 ps
-     - chain ends at the spine edge
+     - 476 ps
+     - 520 ps
+   * - ``ev_credit`` (in)
+     - 284 ps
+     - 330 ps
+   * - ``rst_n``, ``cfg_clk_en``, ``cfg_flush`` (in)
+     - 362 ps
+     - 410 ps
+   * - ``cfg_evict_thresh`` (in)
+     - 523 ps
+     - 570 ps
+   * - ``sts_idle``, ``sts_walking`` (out)
+     - 457 ps
+     - 500 ps
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - 539 ps, 505 ps
+     - 580 ps, 550 ps
+
+In ``shift`` the scan ports carry the top's 1 ns scan budget as well, and their legs of 1,538 ps
+and 1,504 ps give budgets of 1,580 ps and 1,550 ps. The other groups keep their ``func`` budgets.
+``rst_n`` and ``cfg_clk_en`` are kept apart from the eviction threshold, because they reach the
+enable of the partition's root clock gate, whose clock arrives about 220 ps before the registers'
+mean. With 570 ps on them the partition missed setup by 68 ps there (run 14).
 
 Sizing
 ------
@@ -405,7 +421,8 @@ which gives about 198.7 x 457.4 um.
   hub at mid-height holds the request registers, the decode, the response queues and the L2
   arbiter. The L2 output registers and the ``l2_credit`` and ``l2_drained`` input registers sit
   at the top edge. These groups are fenced at placement, and a strip beside each partition holds
-  its crossbar output registers.
+  its crossbar output registers and the landing registers of its read data, since the partition's
+  sector pins run the height of its edge.
 - Pins: ``clk`` at the lower-left corner, ``rst_n`` and the register port on the left edge beside
   it, the LSU ports and the load response on the bottom edge under the spine, the test ports on
   the bottom left of them, and the L2 link on the top edge.
@@ -456,6 +473,14 @@ its flops (minimum, mean and maximum) and to its SRAM clock pins at each corner,
 targets port arrival plus that insertion for its own flops. The targets, from the corner pin, are
 an insertion of at most 600 ps and a skew of at most 100 ps over every flop and SRAM clock pin.
 The longest clock route is about 580 um, so the trunk uses wide M7 wires and strong buffers.
+
+After the tree is built, each branch (the four partition ports, the spine's bottom, hub and top
+groups and each clock gate of the spine) is timed at SS, a partition's branch as its port arrival
+plus its model's mean insertion derated by 5%. The partitions hold most of the sinks, so their mean
+arrival is the target, unless a spine branch arrives later still. It is fixed before any delay
+buffer goes in. Each early branch gets delay buffers ahead of its head until it is within half a
+buffer's delay of the target. In run 13 the flat clock check read 535.6 ps of insertion and
+38.6 ps of skew at SS, 410.2 and 34.1 ps at TT and 346.1 and 34.5 ps at FF.
 
 Power
 -----
