@@ -78,7 +78,7 @@ needed to tell a new byte from an old one, and 0 stands for an invalid byte.
      - (sector writes)
      - two lanes to two rows of one bank replay, two to one byte meet
    * - merge queue entries
-     - 5
+     - 6
      - (abstract)
      - 2
      - an entry closed by a load beside an open younger one
