@@ -201,8 +201,9 @@ model:
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the partition to GDS, its views and its sign-off, then the
-# top to GDS and its sign-off, then the project's own checks. The run's commit is
-# written first, for the hand-off manifest; RUN names the run.
+# top to GDS and its sign-off, then the project's own checks. A failing sign-off or
+# check does not stop the steps after it. The run's commit is written first, for the
+# hand-off manifest; RUN names the run.
 RUN ?= signoff
 RUN_FILE := build/run.txt
 
@@ -210,11 +211,11 @@ signoff:
 	mkdir -p build
 	echo "run=$(RUN) commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs/*.png' || echo -modified)" > $(RUN_FILE)
 	$(MAKE) --no-print-directory bank-final bank-views bank-clock-model
-	$(MAKE) --no-print-directory bank-signoff
-	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory cells
-	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory checks
+	@failed=0; \
+	for step in bank-signoff top-final cells top-signoff checks; do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
+	done; \
+	test $$failed -eq 0
 
 # PLACED CELLS BY CLASS
 cells:
