@@ -172,7 +172,7 @@ def trace(modules, top, port):
         path = ".".join([entry[1] for entry in stack[1:]] + [name])
         if cell == "assign" or re.match(r"(BUF|HB)", cell):
             net = pins["A"][0]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inversions += 1
             net = pins["A"][0]
         elif cell.startswith("SDFH"):
