@@ -83,13 +83,31 @@ proc fence { name pattern x0 y0 x1 y1 grow } {
   puts [format "Fence %s: %d instances in %.2f x %.2f um at %.2f %.2f" $name [llength $insts] \
     [expr { double($x1 - $x0) / $dbu }] [expr { double($y1 - $y0) / $dbu }] \
     [expr { double($x0) / $dbu }] [expr { double($y0) / $dbu }]]
+  return [list $x0 $y0 $x1 $y1]
 }
 
 set clearance [ord::microns_to_dbu $::env(FENCE_CLEARANCE)]
 set inner_left [expr { $spine_left + $clearance }]
 set inner_right [expr { $spine_right - $clearance }]
 
+# CROSSBAR OUTPUTS AND LANDING REGISTERS BESIDE EACH PARTITION
+# Each bank's crossbar output registers and the landing registers of its read data face the
+# partition's sector pins, whose byte slices run the height of its edge. The clock gates of both
+# groups go with them.
+dict for {index box} $banks {
+  set pattern [format {^(u_xbar\.(g_bank\\?\[%d\\?\]\.|st_valid\\?\[%d\\?\])|u_resp\.g_land\\?\[%d\\?\]\.)} \
+    $index $index $index]
+  if { $index % 2 == 0 } {
+    set edge [fence bank_edge$index $pattern [expr { [$box xMax] + $clearance }] [$box yMin] 0 [$box yMax] right]
+    set inner_left [expr { max($inner_left, [lindex $edge 2] + $clearance) }]
+  } else {
+    set edge [fence bank_edge$index $pattern 0 [$box yMin] [expr { [$box xMin] - $clearance }] [$box yMax] left]
+    set inner_right [expr { min($inner_right, [lindex $edge 0] - $clearance) }]
+  }
+}
+
 # L2 LINK AT THE TOP EDGE
+# The spine's own fences lie between the edge fences, since exclusive fences must not overlap.
 fence l2_link {^u_l2_arb\.(l2_wr_|credit_in|drained_in)} \
   $inner_left 0 $inner_right [$core yMax] down
 
@@ -100,17 +118,3 @@ fence spine_bottom {^u_resp\.lsu_ldr_|^u_regs\.|^u_rst\.} \
 # STORE AND LOAD REQUESTS AT THE HUB
 fence hub_requests {^u_ingress\.(head_|spare_|lh_|ls_|st_ready_q|ld_ready_q)} \
   $inner_left $middle $inner_right $middle centre
-
-# CROSSBAR OUTPUTS AND LANDING REGISTERS BESIDE EACH PARTITION
-# Each bank's crossbar output registers and the landing registers of its read data face the
-# partition's sector pins, whose byte slices run the height of its edge. The clock gates of both
-# groups go with them.
-dict for {index box} $banks {
-  set pattern [format {^(u_xbar\.(g_bank\\?\[%d\\?\]\.|st_valid\\?\[%d\\?\])|u_resp\.g_land\\?\[%d\\?\]\.)} \
-    $index $index $index]
-  if { $index % 2 == 0 } {
-    fence bank_edge$index $pattern [expr { [$box xMax] + $clearance }] [$box yMin] 0 [$box yMax] right
-  } else {
-    fence bank_edge$index $pattern 0 [$box yMin] [expr { [$box xMin] - $clearance }] [$box yMax] left
-  }
-}
