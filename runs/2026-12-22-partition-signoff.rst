@@ -74,7 +74,7 @@ Decisions of the back end:
      - 0.57% (4.0 mV)
      - 1.0%
    * - power at TT, workload
-     - 30.1 mW, with 1.5 mW counted for each of the five SRAMs (estimate)
+     - 30.1 mW, of which sign-off counts 23.1 mW for the SRAM macros (estimate, abstract model)
      -
    * - router violations, DRC violations
      - 0, 0 (13,341 markers of rules that stock blocks also break)

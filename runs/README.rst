@@ -119,3 +119,53 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 0
      - 60,303 spine
      - top back end (same layout as run 8); verdicts in ``runs/signoff``
+   * - 11
+     - ``buchu_smu``, both levels rebuilt from commit 0434715
+     - GDS, flat checks
+     - +22.0 (routed)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 60,615 spine
+     - closure, flat clock FAIL (111.2 ps skew at SS)
+   * - 12
+     - ``buchu_smu``, clock model read per corner, from the tree on run 11's placement
+     - GDS, flat checks
+     - +21.7 (routed)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 61,103 spine
+     - closure, flat clock PASS
+   * - 13
+     - ``buchu_smu``, crosstalk cures off, landing fences, fixed balance target
+     - GDS, flat checks
+     - +35.0 (routed)
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0
+     - 42,885 spine
+     - closure, port legs measured for the budgets
+   * - 14
+     - ``smu_bank``, budgets from run 13's legs
+     - GDS, sign-off FAIL
+     - -68.0 (routed)
+     - -68.0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 21,418 placed
+     - closure, rst_n into the root clock gate
+   * - 15
+     - both levels, one ``make signoff`` of a clean checkout
+     - GDS, sign-off, flat checks
+     - +27.5 partition, +51.2 top (sign-off)
+     - 0
+     - +6.5, +13.8 (FF)
+     - 0
+     - 0
+     - 21,265 partition, 42,722 spine
+     - closure; verdicts in ``runs/signoff``

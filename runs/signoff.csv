@@ -5,34 +5,34 @@ buchu_smu,bench_l2_outstanding_peak,8
 buchu_smu,bench_stores_per_cycle,1
 buchu_smu,bench_workload_end_ns,2349.5
 buchu_smu,bench_workload_start_ns,531.5
-buchu_smu,cell_area_um2,8533.44
+buchu_smu,cell_area_um2,7036.96
 buchu_smu,core_area_um2,90183.1
 buchu_smu,die_area_um2,90890.6
 buchu_smu,excepted_endpoints,914
 buchu_smu,exceptions,16
-buchu_smu,hold_slack_ns,0.009747
+buchu_smu,hold_slack_ns,0.013751
 buchu_smu,max_delays_ns,0.909
 buchu_smu,period_ns,0.909
-buchu_smu,power_mw,140.224
-buchu_smu,setup_slack_ns,0.016879
+buchu_smu,power_mw,139.138
+buchu_smu,setup_slack_ns,0.051234
 buchu_smu,synth_cells,29145
 buchu_smu,timed_endpoints,47283
-buchu_smu,wire_length_um,985362
+buchu_smu,wire_length_um,942511
 smu_bank,bench_cycles,3200
 smu_bank,bench_diverted_latency_peak,0
 smu_bank,bench_l2_outstanding_peak,8
 smu_bank,bench_stores_per_cycle,1
 smu_bank,bench_workload_end_ns,2349.5
 smu_bank,bench_workload_start_ns,531.5
-smu_bank,cell_area_um2,3120.02
+smu_bank,cell_area_um2,3169.12
 smu_bank,core_area_um2,8503.06
 smu_bank,die_area_um2,12829.1
 smu_bank,excepted_endpoints,0
 smu_bank,exceptions,2
-smu_bank,hold_slack_ns,0.009731
+smu_bank,hold_slack_ns,0.006515
 smu_bank,period_ns,0.909
-smu_bank,power_mw,30.0561
-smu_bank,setup_slack_ns,0.066094
-smu_bank,synth_cells,16625
+smu_bank,power_mw,30.322
+smu_bank,setup_slack_ns,0.02753
+smu_bank,synth_cells,17185
 smu_bank,timed_endpoints,19405
-smu_bank,wire_length_um,109549
+smu_bank,wire_length_um,112684
