@@ -9,8 +9,7 @@ structure in the Buchu-SMU implementation plan. These notes cover what the chip 
 must provide and what the hand-off holds.
 
 Every figure that a new layout can change is kept in the table under Measured figures, with the
-run that gave it. The latest records are runs 9 (``smu_bank``) and 10 (``buchu_smu``), both
-rebuilt from a clean checkout at commit 24ec5ad.
+run that gave it. The figures are those of run 15, the closing run of both levels.
 
 Outline and pins
 ----------------
@@ -108,13 +107,12 @@ banks hang from the same root, so OCV acts only on the branches.
 The slice therefore presents a large insertion delay at its clock pin, given under Measured
 figures as the latest arrival at any flop or SRAM clock pin with the 5% derate, and the skew over
 all of them. The
-plan's targets are 600 ps and 100 ps. Both are missed at SS on runs 9 and 10 and are on the
-pending list.
+plan's targets are 600 ps and 100 ps, and both are met at every corner.
 
 The port budgets below are counted from the mean clock arrival at the slice's own registers. The
 chip's clock tree must therefore clock the LSU and L2 registers that face the slice at that
 arrival, which lies between the earliest and the latest arrival of the slice (the earliest is the
-insertion less the skew). The mean itself at the top level is not in the records.
+insertion less the skew).
 
 ``reg_clk`` enters on the left edge beside ``rst_n``. It is timed at 10 ns and is asynchronous to
 ``clk``. The register port's request, direction, address and data are registered on ``reg_clk``
@@ -300,9 +298,9 @@ below rest on it and are estimates:
 Hand-off
 --------
 
-``make handoff`` gathers the views below into ``build/handoff``. It copies the outputs of
-``make signoff``, including the parasitics that the sign-off command extracted, so it needs a full
-sign-off of both levels first. No run record lists a hand-off yet.
+``make handoff`` gathers the views of the last ``make signoff`` into ``build/handoff``. Nothing is
+rebuilt, and the target fails when a view is missing or older than its level's routed database.
+``MANIFEST`` names the run and its commit and gives a SHA-256 checksum of every file.
 
 .. list-table::
    :header-rows: 1
@@ -310,47 +308,52 @@ sign-off of both levels first. No run record lists a hand-off yet.
 
    * - file
      - contents
-   * - ``smu_bank/final.gds``
+   * - ``smu_bank/smu_bank.gds``
      - partition layout, with the SRAMs as empty cells
-   * - ``smu_bank/final.def``, ``smu_bank/final.v``
-     - routed partition and its netlist with the scan chains
+   * - ``smu_bank/smu_bank.v``
+     - partition netlist with the scan chains, as sign-off read it
    * - ``smu_bank/smu_bank.lef``
      - partition abstract
    * - ``smu_bank/smu_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - partition timing views, written from the routed partition with scan left free, so that
-       they hold the shift paths too
-   * - ``smu_bank/smu_bank_clock.json``
-     - partition clock model, the insertion from its ``clk`` port to its flops and SRAM clock pins
-       (minimum, mean, maximum) at SS, TT and FF, without derates
-   * - ``smu_bank/*.spef``
-     - partition parasitics, one file per corner
-   * - ``smu_bank/smu_bank_func.sdc``, ``_shift.sdc``, ``_flow.sdc``
-     - partition constraints by mode, which hold its port budgets
-   * - ``buchu_smu/final.gds``
+     - partition timing views, each written in a session of its own from the routed partition with
+       scan left free, so that they hold the shift paths too
+   * - ``smu_bank/smu_bank_clock_SS.json``, ``_TT.json``, ``_FF.json``
+     - partition clock model per corner: insertion from its ``clk`` port to its flops and to its SRAM
+       clock pins (minimum, mean, maximum, and each SRAM pin), without derates
+   * - ``smu_bank/smu_bank_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - partition parasitics as sign-off extracted them
+   * - ``smu_bank/smu_bank_func.sdc``, ``_shift.sdc``
+     - partition constraints by mode
+   * - ``smu_bank/smu_bank_budgets.sdc``, ``.rst``
+     - the port budget lines of the partition's functional constraints, and their derivation from
+       the plan (Partition interface)
+   * - ``buchu_smu/buchu_smu.gds``
      - slice layout with the partition layout merged in and the SRAMs as empty cells
-   * - ``buchu_smu/final.def``, ``buchu_smu/final.v``
-     - routed top and its netlist, with the partitions as instances of ``smu_bank``
-   * - ``buchu_smu/*.spef``
-     - top parasitics, one file per corner
+   * - ``buchu_smu/buchu_smu.v``
+     - top netlist, with the partitions as instances of ``smu_bank``
+   * - ``buchu_smu/buchu_smu_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - top parasitics as sign-off extracted them
    * - ``buchu_smu/buchu_smu_func.sdc``, ``_shift.sdc``
      - top constraints by mode, which hold the port budgets above
+   * - ``flat/buchu_smu_flat.v``
+     - the whole slice in one netlist (the top's module and the partition's), as flat timing reads it
+   * - ``flat/clock_SS.rpt``, ``_TT.rpt``, ``_FF.rpt``
+     - flat clock report: insertion and skew over every flop and SRAM clock pin from the ``clk`` pin,
+       with the arrival by group
+   * - ``flat/timing_func_SS.rpt``, ``_func_FF.rpt``, ``_shift_SS.rpt``, ``_shift_FF.rpt``
+     - flat timing across both levels: setup at SS and hold at SS and FF, the worst paths of each,
+       and each partition port group's leg against its budget
 
 The SRAM views (abstract, timing view and simulation model) belong to the ASAP7 platform and are
-not copied. The following are not yet in the hand-off:
-
-- a flat netlist of the slice
-- an abstract and a timing view of the top
-- the flat timing and flat clock reports and the setup and hold reports, which the project's
-  checks and the sign-off command write into their own folders under ``build/``
-- a manifest with a checksum of every file
+not copied. The hand-off holds no abstract or timing view of the top.
 
 Measured figures
 ----------------
 
-The sign-off figures come from the records of runs 9 and 10, where run 9 repeats the layout of
-run 6 and run 10 that of run 8. The others come from the project's own checks (``make checks``) on
-the same layouts (Buchu-SMU, section Targets and results). A figure that rests on the
-SRAM model is an estimate, as given under Estimates.
+The figures come from run 15: the sign-off command's recorded runs of both levels and the
+project's own checks (``make checks``) on the same layouts. A figure that rests on the SRAM model
+is an estimate, as given under Estimates. Sign-off extracts the parasitics of every corner with
+one set of RC rules, so the three SPEF files of a level are the same.
 
 .. list-table::
    :header-rows: 1
@@ -358,44 +361,46 @@ SRAM model is an estimate, as given under Estimates.
 
    * - figure
      - value
-     - run
+     - source
    * - die area of the slice, of the partition
      - 90,890.6 um2, 12,829.1 um2
-     - 10, 6 and 9
+     - sign-off
    * - clock insertion from the ``clk`` pin, latest sink
-     - 601.3 ps SS (600 missed), 461.3 ps TT, 385.9 ps FF
-     - ``make check-flat-clock`` on 9 and 10
+     - 543.4 ps SS, 418.8 ps TT, 355.6 ps FF (limit 600 ps)
+     - ``make check-flat-clock``
    * - clock skew over every flop and SRAM clock pin
-     - 116.5 ps SS (100 missed), 92.5 ps TT, 79.7 ps FF
-     - ``make check-flat-clock`` on 9 and 10
-   * - partition's mean clock arrival at its port registers, from its ``clk`` port
-     - 245.6 ps SS, 187.2 ps TT, 155.4 ps FF
-     - 6, same layout as 9
+     - 29.1 ps SS, 29.6 ps TT, 35.9 ps FF (limit 100 ps)
+     - ``make check-flat-clock``
+   * - partition's insertion from its ``clk`` port, mean over its sinks, no derate
+     - 244.5 ps SS, 188.8 ps TT, 159.0 ps FF
+     - partition clock model
+   * - mean clock arrival at each partition's registers from the ``clk`` pin, flat, with derates
+     - 487.2 to 489.0 ps SS, 321.5 to 323.4 ps FF
+     - ``make check-flat-timing``
    * - setup slack at SS and hold slack at FF, top alone with the port budgets
-     - +16.9 ps, +9.7 ps
-     - 10
-   * - flat timing, port paths between the levels
-     - setup -30.3 ps SS, hold -24.4 ps SS and -22.0 ps FF (missed, pending)
-     - ``make check-flat-timing`` on 9 and 10
+     - +51.2 ps, +13.8 ps
+     - sign-off
+   * - flat timing across both levels, ``func`` and ``shift``
+     - setup +51.2 ps SS, hold +19.9 ps SS and +10.2 ps FF
+     - ``make check-flat-timing``
    * - static drop, partition
-     - 0.57% VDD, 0.54% VSS (limit 1.0%)
-     - 9
+     - 0.38% VDD, 0.35% VSS (limit 1.0%)
+     - sign-off
    * - static drop, top
-     - 0.98% VDD, 0.85% VSS (limit 2.0%)
-     - 10
+     - 0.72% VDD, 0.66% VSS (limit 2.0%)
+     - sign-off
    * - static drop, both levels
-     - 1.55% VDD, 1.39% VSS (limit 3%)
-     - ``make check-ir`` on 9 and 10
+     - 1.10% VDD, 1.01% VSS (limit 3%)
+     - ``make check-ir``
    * - power at TT on the workload, partition and slice
-     - 30.1 mW, 140.2 mW
-     - 6 and 9, 10
+     - 30.3 mW, 139.1 mW (estimates); sign-off gives 23.1 mW of the first as macro power, and the
+       four partitions are 121.3 mW of the second
+     - sign-off
    * - longest scan chain, partition and spine
      - 451, 447 flops
-     - ``make check-scan`` on 9 and 10
+     - ``make check-scan``
    * - stores per cycle on the workload, peak L2 writes outstanding
      - 1.0, 8
-     - 10
+     - sign-off bench figures
 
-The mean clock arrival at the top's own registers, the insertion and skew of ``reg_clk``, the
-length of every chain other than the longest, and power at the slow and fast corners are not yet
-measured.
+The insertion and skew of ``reg_clk`` and power at the slow and fast corners are not measured.

@@ -369,6 +369,68 @@ The spine's own synthesis gives about 29,000 cells and 10,786 registers, against
 the byte crossbar (1,024 byte selects) and the landing and holding registers of the four
 sector-out buses. Flat, the slice comes to about 96,000 cells before layout.
 
+The placed cells of run 15, counted by class from the final DEFs with ``make cells`` (fill and
+decap cells apart), are below. The slice holds 127,782 placed cells and 20 SRAMs, against about
+110,000 in the requirements, from 97,885 synthesized cells. Hold buffers (14,091) and timing repair
+(9,432 buffers and rebuilt gates) are most of the growth.
+
+.. list-table:: Placed cells by class (run 15)
+   :header-rows: 1
+
+   * - class
+     - ``smu_bank`` (each)
+     - spine
+     - slice
+   * - logic and ties
+     - 12,274
+     - 17,907
+     - 67,003
+   * - scan flops and flops
+     - 4,506
+     - 10,786
+     - 28,810
+   * - clock gates
+     - 8
+     - 30
+     - 62
+   * - clock tree, trunk and delay buffers
+     - 167
+     - 621
+     - 1,289
+   * - scan enable and scan output buffers
+     - 214
+     - 349
+     - 1,205
+   * - port buffers
+     - 632
+     - 1,042
+     - 3,570
+   * - design repair buffers
+     - 6
+     - 2,296
+     - 2,320
+   * - timing repair buffers and rebuilt gates
+     - 1,072
+     - 5,144
+     - 9,432
+   * - hold buffers
+     - 2,386
+     - 4,547
+     - 14,091
+   * - placed cells
+     - 21,265
+     - 42,722
+     - 127,782
+   * - well taps and end caps
+     - 2,001
+     - 6,057
+     - 14,061
+
+The router's repair had put about 19,000 buffers on the spine against crosstalk (run 11), which no
+limit asks for. With those cures off (run 13 on) the spine's design repair is 2,296 buffers in
+run 15. Of the partition's 2,386 hold buffers, 296 are
+the first cell on an input port, where the budgets assume no minimum delay outside.
+
 Partition floorplan
 -------------------
 
