@@ -9,7 +9,8 @@ structure in the Buchu-SMU implementation plan. These notes cover what the chip 
 must provide and what the hand-off holds.
 
 Every figure that a new layout can change is kept in the table under Measured figures, with the
-run that gave it. The figures are those of run 15, the closing run of both levels.
+run that gave it. The figures are those of run 15, the closing run of both levels, which run 16
+(release 1.0) repeated from a clean clone with the same final layouts.
 
 Outline and pins
 ----------------
@@ -351,7 +352,8 @@ Measured figures
 ----------------
 
 The figures come from run 15: the sign-off command's recorded runs of both levels and the
-project's own checks (``make checks``) on the same layouts. A figure that rests on the SRAM model
+project's own checks (``make checks``) on the same layouts. Run 16, which built release 1.0 and
+its hand-off, gave the same final layouts and the same figures. A figure that rests on the SRAM model
 is an estimate, as given under Estimates. Sign-off extracts the parasitics of every corner with
 one set of RC rules, so the three SPEF files of a level are the same.
 

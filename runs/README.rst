@@ -160,7 +160,7 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 21,418 placed
      - closure, rst_n into the root clock gate
    * - 15
-     - both levels, one ``make signoff`` of a clean checkout
+     - both levels from a clean clone; steps after the partition's sign-off run by hand
      - GDS, sign-off, flat checks
      - +27.5 partition, +51.2 top (sign-off)
      - 0
@@ -169,3 +169,13 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 0
      - 21,265 partition, 42,722 spine
      - closure; verdicts in ``runs/signoff``
+   * - 16
+     - both levels, one uninterrupted ``make signoff`` of a clean clone at 6fb878f
+     - GDS, sign-off, flat checks, release
+     - +27.5 partition, +51.2 top (sign-off)
+     - 0
+     - +6.5, +13.8 (FF)
+     - 0
+     - 0
+     - 21,265 partition, 42,722 spine
+     - release 1.0; same final DEFs as run 15
