@@ -106,14 +106,25 @@ down and up the spine to its bottom and top groups. The spine flops that exchang
 banks hang from the same root, so OCV acts only on the branches.
 
 The slice therefore presents a large insertion delay at its clock pin, given under Measured
-figures as the latest arrival at any flop or SRAM clock pin with the 5% derate, and the skew over
-all of them. The
-plan's targets are 600 ps and 100 ps, and both are met at every corner.
+figures as the latest arrival at any flop or SRAM clock pin with the 5% derate. Skew is given in
+two forms:
+
+* The late-arrival spread is the latest less the earliest late arrival over every flop and SRAM
+  clock pin.
+* The skew under OCV is the late arrival at one sink less the early arrival at another, less the
+  difference between the late and early arrival at the last pin that their clock paths share. It
+  is the largest over every pair of sinks.
+
+In run 16 the worst pair under OCV shares the trunk up to the root buffer (``clock_trunk8``) at SS
+and FF, and the clock gates' branch buffer (``clock_gates_1``) at TT. The earliest sinks are flops
+behind the response queue and ingress clock gates, which hang from that branch. The plan's targets
+are 600 ps for insertion and 100 ps for skew, and the insertion and both forms of skew are met at
+every corner.
 
 The port budgets below are counted from the mean clock arrival at the slice's own registers. The
 chip's clock tree must therefore clock the LSU and L2 registers that face the slice at that
 arrival, which lies between the earliest and the latest arrival of the slice (the earliest is the
-insertion less the skew).
+insertion less the late-arrival spread).
 
 ``reg_clk`` enters on the left edge beside ``rst_n``. It is timed at 10 ns and is asynchronous to
 ``clk``. The register port's request, direction, address and data are registered on ``reg_clk``
@@ -370,9 +381,12 @@ one set of RC rules, so the three SPEF files of a level are the same.
    * - clock insertion from the ``clk`` pin, latest sink
      - 543.4 ps SS, 418.8 ps TT, 355.6 ps FF (limit 600 ps)
      - ``make check-flat-clock``
-   * - clock skew over every flop and SRAM clock pin
+   * - clock skew over every flop and SRAM clock pin, late-arrival spread
      - 29.1 ps SS, 29.6 ps TT, 35.9 ps FF (limit 100 ps)
      - ``make check-flat-clock``
+   * - clock skew over every pair of flop and SRAM clock pins, under OCV
+     - 72.8 ps SS, 57.4 ps TT, 59.6 ps FF (limit 100 ps)
+     - run 16, flat clock check
    * - partition's insertion from its ``clk`` port, mean over its sinks, no derate
      - 244.5 ps SS, 188.8 ps TT, 159.0 ps FF
      - partition clock model
