@@ -95,12 +95,13 @@ clean-bank:
 include flow/top/top.mk
 include flow/smu_bank/backend.mk
 include flow/top/backend.mk
+include flow/eco/eco.mk
 
 # CI
 # Every step runs, whatever the ones before it gave, and is counted. A sign-off
 # run passes with SIGNOFF PASS, OPEN or PARTIAL, which all exit 0.
 CI := build/ci
-CI_STEPS := signoff-bank signoff-top bank-flow bank-checks bank-equiv early-bank top-synth \
+CI_STEPS := signoff-bank signoff-top signoff-eco bank-flow bank-checks bank-equiv early-bank top-synth \
   early-top floorplan
 
 ci:
@@ -123,6 +124,10 @@ ci-signoff-bank:
 
 ci-signoff-top:
 	$(SIGNOFF) run signoff/buchu_smu.toml --only lock,design,bench,mutants,coverage --out $(CI)/signoff_buchu_smu -j $(NUM_CORES)
+
+# The ECO's configuration on the patched sources.
+ci-signoff-eco: eco-source
+	$(SIGNOFF) run signoff/buchu_smu_eco.toml --only lock,design,bench --out $(CI)/signoff_buchu_smu_eco -j $(NUM_CORES)
 
 # The partition flow through global placement, in a folder of its own. The checks
 # then fail on a constraint that matches nothing, an unconstrained endpoint, an
@@ -201,9 +206,10 @@ model:
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the partition to GDS, its views and its sign-off, then the
-# top to GDS and its sign-off, then the project's own checks. A failing sign-off or
-# check does not stop the steps after it. The run's commit is written first, for the
-# hand-off manifest; RUN names the run.
+# top to GDS and its sign-off, then the project's own checks, then the ECO on the
+# released top with its own sign-off and checks. A failing sign-off or check does
+# not stop the steps after it. The run's commit is written first, for the hand-off
+# manifest; RUN names the run.
 RUN ?= signoff
 RUN_FILE := build/run.txt
 
@@ -212,7 +218,7 @@ signoff:
 	echo "run=$(RUN) commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs/*.png' || echo -modified)" > $(RUN_FILE)
 	$(MAKE) --no-print-directory bank-final bank-views bank-clock-model
 	@failed=0; \
-	for step in bank-signoff top-final cells top-signoff checks; do \
+	for step in bank-signoff top-final cells top-signoff checks eco-final eco-signoff eco-checks; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
 	done; \
 	test $$failed -eq 0
@@ -228,6 +234,7 @@ cells:
 HANDOFF := build/handoff
 TOP_DATABASE := $(TOP_RESULTS)/6_final.odb
 BANK_DATABASE := $(BANK_RESULTS)/6_final.odb
+ECO_DATABASE := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_BANK := build/signoff/smu_bank
 SIGNOFF_TOP := build/signoff/buchu_smu
 handoff_copy = --copy $(1) $(2) $(3)
@@ -239,17 +246,24 @@ handoff:
 	  $(call handoff_copy,smu_bank/smu_bank.lef,$(BANK)/views/smu_bank.lef,$(BANK_DATABASE)) \
 	  $(foreach corner,SS TT FF,$(call handoff_copy,smu_bank/smu_bank_$(corner).lib,$(BANK)/views/smu_bank_$(corner).lib,$(BANK_DATABASE))) \
 	  $(call handoff_copy,smu_bank/smu_bank.v,$(SIGNOFF_BANK)/layout/final.v,$(BANK_DATABASE)) \
-	  $(foreach corner,SS TT FF,$(call handoff_copy,smu_bank/smu_bank_$(corner).spef,$(SIGNOFF_BANK)/parasitics/$(corner).spef,$(BANK_DATABASE))) \
+	  --extracted smu_bank/smu_bank_kit_rc.spef $(BANK_DATABASE) $(foreach corner,SS TT FF,$(SIGNOFF_BANK)/parasitics/$(corner).spef) \
 	  $(foreach mode,func shift,$(call handoff_copy,smu_bank/smu_bank_$(mode).sdc,constraints/smu_bank_$(mode).sdc,constraints/smu_bank_$(mode).sdc)) \
 	  --budgets smu_bank/smu_bank_budgets constraints/smu_bank_func.sdc doc/plan.rst \
 	  --clock-model smu_bank $(BANK)/views/smu_bank_clock.json \
 	  $(call handoff_copy,buchu_smu/buchu_smu.gds,$(TOP_BUILD)/final.gds,$(TOP_DATABASE)) \
 	  $(call handoff_copy,buchu_smu/buchu_smu.v,$(SIGNOFF_TOP)/layout/final.v,$(TOP_DATABASE)) \
-	  $(foreach corner,SS TT FF,$(call handoff_copy,buchu_smu/buchu_smu_$(corner).spef,$(SIGNOFF_TOP)/parasitics/$(corner).spef,$(TOP_DATABASE))) \
+	  --extracted buchu_smu/buchu_smu_kit_rc.spef $(TOP_DATABASE) $(foreach corner,SS TT FF,$(SIGNOFF_TOP)/parasitics/$(corner).spef) \
 	  $(foreach mode,func shift,$(call handoff_copy,buchu_smu/buchu_smu_$(mode).sdc,constraints/buchu_smu_$(mode).sdc,constraints/buchu_smu_$(mode).sdc)) \
 	  $(call handoff_copy,flat/buchu_smu_flat.v,$(CHECKS)/buchu_smu_flat.v,$(TOP_DATABASE)) \
 	  $(foreach corner,SS TT FF,$(call handoff_copy,flat/clock_$(corner).rpt,$(CHECKS)/flat_top/clock_$(corner).log,$(TOP_DATABASE))) \
-	  $(foreach run,func_SS func_FF shift_SS shift_FF,$(call handoff_copy,flat/timing_$(run).rpt,$(CHECKS)/flat_top/timing_$(run).log,$(TOP_DATABASE)))
+	  $(foreach run,func_SS func_FF shift_SS shift_FF,$(call handoff_copy,flat/timing_$(run).rpt,$(CHECKS)/flat_top/timing_$(run).log,$(TOP_DATABASE))) \
+	  $(call handoff_copy,eco/buchu_smu.gds,$(ECO)/final.gds,$(ECO_DATABASE)) \
+	  $(call handoff_copy,eco/buchu_smu.v,$(ECO_SIGNOFF)/layout/final.v,$(ECO_DATABASE)) \
+	  --extracted eco/buchu_smu_kit_rc.spef $(ECO_DATABASE) $(foreach corner,SS TT FF,$(ECO_SIGNOFF)/parasitics/$(corner).spef) \
+	  $(foreach mode,func shift,$(call handoff_copy,eco/buchu_smu_$(mode).sdc,constraints/buchu_smu_$(mode).sdc,constraints/buchu_smu_$(mode).sdc)) \
+	  $(call handoff_copy,eco/flat/buchu_smu_flat.v,$(ECO)/checks/buchu_smu_flat.v,$(ECO_DATABASE)) \
+	  $(foreach corner,SS TT FF,$(call handoff_copy,eco/flat/clock_$(corner).rpt,$(ECO)/checks/flat_top/clock_$(corner).log,$(ECO_DATABASE))) \
+	  $(foreach run,func_SS func_FF shift_SS shift_FF,$(call handoff_copy,eco/flat/timing_$(run).rpt,$(ECO)/checks/flat_top/timing_$(run).log,$(ECO_DATABASE)))
 	cat $(HANDOFF)/MANIFEST
 
 .PHONY: signoff handoff cells

@@ -6,6 +6,7 @@ include tools/checks.mk
 CHECKS := build/checks
 CHECK_BANK ?= build/signoff/smu_bank
 CHECK_TOP ?= build/signoff/buchu_smu
+CHECK_DESIGN ?= design.json
 CHECK_STEPS := scan known area flat-timing flat-clock ir
 
 # Sub-makes read the same files as this one.
@@ -71,7 +72,7 @@ check-scan-top: check-libraries
 # KNOWN CONTROL OUTPUTS
 check-known:
 	mkdir -p $(CHECKS)/known
-	$(call known_after_reset,$(CHECKS)/known,$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') model/fakeram_256x64.sv)
+	$(call known_after_reset,$(CHECKS)/known,$$(python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))') model/fakeram_256x64.sv)
 
 # AREA TARGETS
 check-area:

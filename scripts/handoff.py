@@ -39,6 +39,9 @@ def main():
     parser.add_argument("--copy", nargs=3, action="append", default=[],
                         metavar=("DEST", "SOURCE", "DATABASE"),
                         help="a view, and the database that it must not be older than")
+    parser.add_argument("--extracted", nargs="+", action="append", default=[],
+                        metavar="DEST DATABASE SPEF",
+                        help="parasitics extracted once for every corner: one file, if all are the same")
     parser.add_argument("--budgets", nargs=3, metavar=("DEST", "SDC", "PLAN"))
     parser.add_argument("--clock-model", nargs=2, metavar=("FOLDER", "JSON"))
     args = parser.parse_args()
@@ -66,6 +69,29 @@ def main():
         target = os.path.join(args.out, dest)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(source, target)
+        written.append(dest)
+
+    # PARASITICS
+    # Sign-off writes one file for each corner from a single RC set. They must be
+    # the same, and one of them goes out under a name that says so.
+    for entry in args.extracted:
+        if len(entry) < 3:
+            problems.append(f"--extracted {' '.join(entry)}: needs a name, a database and a file")
+            continue
+        dest, database, sources = entry[0], entry[1], entry[2:]
+        missing = [source for source in sources + [database] if not os.path.isfile(source)]
+        if missing:
+            problems.append(f"missing {', '.join(missing)}")
+            continue
+        if len({digest(source) for source in sources}) != 1:
+            problems.append(f"{', '.join(sources)} differ, so they are not one RC set")
+            continue
+        if os.path.getmtime(sources[0]) < os.path.getmtime(database):
+            problems.append(f"{sources[0]} is older than {database}")
+            continue
+        target = os.path.join(args.out, dest)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(sources[0], target)
         written.append(dest)
 
     # PORT BUDGETS
