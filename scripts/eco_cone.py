@@ -3,9 +3,12 @@
 import argparse
 import gzip
 import json
+import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|\S")
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -212,6 +215,71 @@ def signatures(netlist, functions, wanted=None):
     return values
 
 
+# PROOF
+# Random simulation misses functions that differ on a few input values (an
+# address compare, say), so a net is taken as the same only once a SAT proof
+# over the two cones, with the same leaves, says so.
+def cone_verilog(netlist, net, functions, tag, leaves, lines, named):
+    if (tag, net) in named:
+        return named[(tag, net)]
+    if net in netlist.alias:
+        reference = netlist.alias[net]
+        if reference[0] == "const":
+            result = "1'b1" if reference[1].endswith("1") else "1'b0"
+        else:
+            result = cone_verilog(netlist, reference[1], functions, tag, leaves, lines, named)
+        named[(tag, net)] = result
+        return result
+    expression = None
+    if net in netlist.inputs or net not in netlist.driver:
+        key = "port " + net
+    else:
+        instance, pin = netlist.driver[net]
+        key = f"pin {instance}/{pin}"
+        expression = functions.get(netlist.cell(instance), {}).get(pin)
+    if expression is None:
+        result = leaves.setdefault(key, f"leaf{len(leaves)}")
+        named[(tag, net)] = result
+        return result
+    wires = {}
+    for name in set(re.findall(r"[A-Za-z_]\w*", expression)):
+        reference = netlist.pin_net[(instance, name)]
+        if reference[0] == "const":
+            wires[name] = "1'b1" if reference[1].endswith("1") else "1'b0"
+        else:
+            wires[name] = cone_verilog(netlist, reference[1], functions, tag, leaves, lines, named)
+    result = f"{tag}_{len(named)}"
+    named[(tag, net)] = result
+    text = re.sub(r"[A-Za-z_]\w*", lambda match: wires[match.group(0)], expression)
+    text = re.sub(r"\b0\b", "1'b0", re.sub(r"\b1\b", "1'b1", text)) if re.fullmatch(r"\s*[01]\s*", expression) else text
+    lines.append(f"  assign {result} = {text};")
+    return result
+
+
+def proved_same(left, left_net, right, right_net, functions):
+    leaves, lines, named = {}, [], {}
+    a = cone_verilog(left, left_net, functions, "a", leaves, lines, named)
+    b = cone_verilog(right, right_net, functions, "b", leaves, lines, named)
+    ports = ", ".join([f"input {name}" for name in leaves.values()] + ["output differ"])
+    wires = sorted({name for (_, _), name in named.items() if re.match(r"[ab]_\d+$", name)})
+    text = f"module miter({ports});\n"
+    text += "".join(f"  wire {name};\n" for name in wires)
+    text += "\n".join(lines) + f"\n  assign differ = {a} ^ {b};\nendmodule\n"
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "miter.v")
+        with open(path, "w") as stream:
+            stream.write(text)
+        run = subprocess.run(["yosys", "-q", "-p",
+                              f"read_verilog -noautowire {path}; sat -verify -prove differ 0 miter"],
+                             capture_output=True, text=True)
+    output = run.stdout + run.stderr
+    if run.returncode == 0:
+        return True
+    if run.returncode == 1 and "proof did fail" in output:
+        return False
+    sys.exit(f"proof of {left_net} against {right_net} did not run:\n{output}")
+
+
 # CONNECTIVITY
 # Bus pins are split into bits, the first element of a concatenation being the
 # highest bit.
@@ -393,13 +461,29 @@ def main():
         by_value.setdefault(signature, []).append(net)
     new_values = {}
 
+    proofs = []
+
     def reuse(net):
         if net not in new_values:
             new_values.update(signatures(new, functions, [net]))
-        return by_value.get(new_values[net], [])
+        same = []
+        for candidate in by_value.get(new_values[net], []):
+            verdict = proved_same(new, net, old, candidate, functions)
+            proofs.append({"new": net, "old": candidate, "same": verdict})
+            if verdict:
+                same.append(candidate)
+        return same
 
     def alternatives(net):
-        return [other for other in by_value.get(old_values.get(net), []) if other != net]
+        same = []
+        for candidate in by_value.get(old_values.get(net), []):
+            if candidate == net:
+                continue
+            verdict = proved_same(old, net, old, candidate, functions)
+            proofs.append({"new": net, "old": candidate, "same": verdict})
+            if verdict:
+                same.append(candidate)
+        return same
 
     copies, roots, register_outputs, stops = extract(new, old, changed, added, reuse, alternatives)
 
@@ -458,6 +542,7 @@ def main():
         "copied_cells": len(copies),
         "cells_by_type": {},
         "sources": [{"kind": kind, "at": at, "nets": net} for kind, at, net in stops],
+        "proofs": proofs,
     }
     for cell, _ in copies.values():
         summary["cells_by_type"][cell] = summary["cells_by_type"].get(cell, 0) + 1
