@@ -217,8 +217,8 @@ def signatures(netlist, functions, wanted=None):
 
 # PROOF
 # Random simulation misses functions that differ on a few input values (an
-# address compare, say), so a net is taken as the same only once a SAT proof
-# over the two cones, with the same leaves, says so.
+# address compare, say), so a net is taken as the same only once an equivalence
+# proof of the two cones, over the same leaves, says so.
 def cone_verilog(netlist, net, functions, tag, leaves, lines, named):
     if (tag, net) in named:
         return named[(tag, net)]
@@ -256,28 +256,30 @@ def cone_verilog(netlist, net, functions, tag, leaves, lines, named):
     return result
 
 
-def proved_same(left, left_net, right, right_net, functions):
-    leaves, lines, named = {}, [], {}
-    a = cone_verilog(left, left_net, functions, "a", leaves, lines, named)
-    b = cone_verilog(right, right_net, functions, "b", leaves, lines, named)
-    ports = ", ".join([f"input {name}" for name in leaves.values()] + ["output differ"])
-    wires = sorted({name for (_, _), name in named.items() if re.match(r"[ab]_\d+$", name)})
-    text = f"module miter({ports});\n"
-    text += "".join(f"  wire {name};\n" for name in wires)
-    text += "\n".join(lines) + f"\n  assign differ = {a} ^ {b};\nendmodule\n"
+def proved_same(left, left_net, right, right_net, functions, prover):
+    leaves, named = {}, {}
+    texts = []
+    outputs = []
+    for tag, netlist, net in (("a", left, left_net), ("b", right, right_net)):
+        lines = []
+        outputs.append(cone_verilog(netlist, net, functions, tag, leaves, lines, named))
+        texts.append(lines)
+    ports = ", ".join([f"input {name}" for name in leaves.values()] + ["output y"])
+    modules = []
+    for tag, lines, output in zip("ab", texts, outputs):
+        wires = sorted(name for name in named.values() if name.startswith(tag + "_"))
+        text = f"module cone({ports});\n" + "".join(f"  wire {name};\n" for name in wires)
+        text += "\n".join(lines) + f"\n  assign y = {output};\nendmodule\n"
+        modules.append(text)
     with tempfile.TemporaryDirectory() as folder:
-        path = os.path.join(folder, "miter.v")
-        with open(path, "w") as stream:
-            stream.write(text)
-        run = subprocess.run(["yosys", "-q", "-p",
-                              f"read_verilog -noautowire {path}; sat -verify -prove differ 0 miter"],
-                             capture_output=True, text=True)
-    output = run.stdout + run.stderr
-    if run.returncode == 0:
-        return True
-    if run.returncode == 1 and "proof did fail" in output:
-        return False
-    sys.exit(f"proof of {left_net} against {right_net} did not run:\n{output}")
+        for name, text in zip(("golden.v", "candidate.v"), modules):
+            with open(os.path.join(folder, name), "w") as stream:
+                stream.write(text)
+        run = subprocess.run([prover, folder], capture_output=True, text=True)
+        log = open(os.path.join(folder, "proof.log")).read() if os.path.exists(os.path.join(folder, "proof.log")) else ""
+    if run.returncode in (0, 1):
+        return run.returncode == 0
+    sys.exit(f"proof of {left_net} against {right_net} gave no answer (exit {run.returncode}):\n{run.stdout}{run.stderr}{log}")
 
 
 # CONNECTIVITY
@@ -424,6 +426,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", default=[], help="abstracts of the macros")
     parser.add_argument("--lib", action="append", default=[], help="cell timing views, for the functions")
+    parser.add_argument("--prover", required=True, help="command that proves two cones in a folder equal")
     parser.add_argument("--registers", required=True, help="file of changed registers, new names")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
@@ -468,7 +471,7 @@ def main():
             new_values.update(signatures(new, functions, [net]))
         same = []
         for candidate in by_value.get(new_values[net], []):
-            verdict = proved_same(new, net, old, candidate, functions)
+            verdict = proved_same(new, net, old, candidate, functions, arguments.prover)
             proofs.append({"new": net, "old": candidate, "same": verdict})
             if verdict:
                 same.append(candidate)
@@ -479,7 +482,7 @@ def main():
         for candidate in by_value.get(old_values.get(net), []):
             if candidate == net:
                 continue
-            verdict = proved_same(old, net, old, candidate, functions)
+            verdict = proved_same(old, net, old, candidate, functions, arguments.prover)
             proofs.append({"new": net, "old": candidate, "same": verdict})
             if verdict:
                 same.append(candidate)

@@ -53,10 +53,11 @@ $(ECO_NETLIST): $(ECO_SOURCE)/design.json $(TOP_SDC) tools/synth.tcl
 # The fan-in cones of the registers in eco/registers.txt are taken from the new
 # netlist, down to the registers, ports, partition pins, kept next states and
 # nets of the same function that the released netlist already has.
-$(ECO)/edits.tcl: $(ECO_NETLIST) $(TOP_BUILD)/final.v $(BANK_LEF) eco/registers.txt scripts/eco_cone.py
+$(ECO)/edits.tcl: $(ECO_NETLIST) $(TOP_BUILD)/final.v $(BANK_LEF) eco/registers.txt scripts/eco_cone.py \
+  tools/prove_same.sh
 	python3 scripts/eco_cone.py --new $(ECO_NETLIST) --old $(TOP_BUILD)/final.v --top buchu_smu \
 	  --lef $(BANK_LEF) $(foreach lib,$(filter-out %fakeram_256x64.lib,$(SLOW_LIBS)),--lib $(lib)) \
-	  --registers eco/registers.txt --tcl $@ --json $(ECO)/cone.json
+	  --registers eco/registers.txt --prover $(abspath tools/prove_same.sh) --tcl $@ --json $(ECO)/cone.json
 
 ECO_FLOW = $(filter-out WORK_HOME=%,$(TOP_BACKEND_FLOW)) WORK_HOME=$(abspath $(ECO)/orfs)
 
