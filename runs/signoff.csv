@@ -18,6 +18,25 @@ buchu_smu,setup_slack_ns,0.051234
 buchu_smu,synth_cells,29145
 buchu_smu,timed_endpoints,47283
 buchu_smu,wire_length_um,942511
+buchu_smu-eco,bench_cycles,3200
+buchu_smu-eco,bench_diverted_latency_peak,0
+buchu_smu-eco,bench_l2_outstanding_peak,8
+buchu_smu-eco,bench_stores_per_cycle,1
+buchu_smu-eco,bench_workload_end_ns,2349.5
+buchu_smu-eco,bench_workload_start_ns,531.5
+buchu_smu-eco,cell_area_um2,7038.48
+buchu_smu-eco,core_area_um2,90183.1
+buchu_smu-eco,die_area_um2,90890.6
+buchu_smu-eco,excepted_endpoints,926
+buchu_smu-eco,exceptions,16
+buchu_smu-eco,hold_slack_ns,0.013751
+buchu_smu-eco,max_delays_ns,0.909
+buchu_smu-eco,period_ns,0.909
+buchu_smu-eco,power_mw,139.142
+buchu_smu-eco,setup_slack_ns,0.051234
+buchu_smu-eco,synth_cells,29098
+buchu_smu-eco,timed_endpoints,47291
+buchu_smu-eco,wire_length_um,942753
 smu_bank,bench_cycles,3200
 smu_bank,bench_diverted_latency_peak,0
 smu_bank,bench_l2_outstanding_peak,8
