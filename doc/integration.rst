@@ -332,8 +332,8 @@ rebuilt, and the target fails when a view is missing or older than its level's r
    * - ``smu_bank/smu_bank_clock_SS.json``, ``_TT.json``, ``_FF.json``
      - partition clock model per corner: insertion from its ``clk`` port to its flops and to its SRAM
        clock pins (minimum, mean, maximum, and each SRAM pin), without derates
-   * - ``smu_bank/smu_bank_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - partition parasitics as sign-off extracted them
+   * - ``smu_bank/smu_bank_kit_rc.spef``
+     - partition parasitics as sign-off extracted them, with the kit's one RC set (below)
    * - ``smu_bank/smu_bank_func.sdc``, ``_shift.sdc``
      - partition constraints by mode
    * - ``smu_bank/smu_bank_budgets.sdc``, ``.rst``
@@ -343,8 +343,8 @@ rebuilt, and the target fails when a view is missing or older than its level's r
      - slice layout with the partition layout merged in and the SRAMs as empty cells
    * - ``buchu_smu/buchu_smu.v``
      - top netlist, with the partitions as instances of ``smu_bank``
-   * - ``buchu_smu/buchu_smu_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - top parasitics as sign-off extracted them
+   * - ``buchu_smu/buchu_smu_kit_rc.spef``
+     - top parasitics as sign-off extracted them, with the kit's one RC set (below)
    * - ``buchu_smu/buchu_smu_func.sdc``, ``_shift.sdc``
      - top constraints by mode, which hold the port budgets above
    * - ``flat/buchu_smu_flat.v``
@@ -359,14 +359,23 @@ rebuilt, and the target fails when a view is missing or older than its level's r
 The SRAM views (abstract, timing view and simulation model) belong to the ASAP7 platform and are
 not copied. The hand-off holds no abstract or timing view of the top.
 
+Sign-off extracts each level once, with the pattern rules that the ASAP7 platform supplies for
+OpenRCX (one process corner) and with its own via resistances, and gives that one extraction to
+the SS, TT and FF timing runs alike. The hand-off therefore holds one SPEF per level, named for
+the kit's RC set and not for a corner, and ``make handoff`` fails if the files that sign-off wrote
+for the three corners differ. The timing corners vary the cells only. Wire resistance and
+capacitance at the slow and fast process and temperature corners (the usual worst and best RC
+sets) are not modelled, and neither are crosstalk delay and noise. A chip-level timing run that
+needs RC corners must extract the blocks again with its own rules.
+
 Measured figures
 ----------------
 
 The figures come from run 15: the sign-off command's recorded runs of both levels and the
 project's own checks (``make checks``) on the same layouts. Run 16, which built release 1.0 and
 its hand-off, gave the same final layouts and the same figures. A figure that rests on the SRAM model
-is an estimate, as given under Estimates. Sign-off extracts the parasitics of every corner with
-one set of RC rules, so the three SPEF files of a level are the same.
+is an estimate, as given under Estimates. Every timing figure rests on the kit's one RC set, as
+given under Hand-off.
 
 .. list-table::
    :header-rows: 1
