@@ -9,7 +9,7 @@ ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_NETLIST := $(ECO)/synth/buchu_smu.v
 ECO_RESULTS := $(ECO)/orfs/results/asap7/buchu_smu/base
 ECO_SIGNOFF := build/signoff/buchu_smu-eco
-RELEASE_SIGNOFF := build/signoff/buchu_smu
+RELEASE_PARASITICS := build/signoff/buchu_smu-parasitics
 
 .PHONY: eco-source eco-synth eco-layout eco-final eco-signoff eco-checks eco
 
@@ -61,16 +61,23 @@ $(ECO)/edits.tcl: $(ECO_NETLIST) $(TOP_BUILD)/final.v $(BANK_LEF) eco/registers.
 
 ECO_FLOW = $(filter-out WORK_HOME=%,$(TOP_BACKEND_FLOW)) WORK_HOME=$(abspath $(ECO)/orfs)
 
+# RELEASED PARASITICS
+# Sign-off's own extraction of the released top, in a run of that check alone, so
+# that the ECO need not wait for the released top's whole sign-off.
+$(RELEASE_PARASITICS)/parasitics/SS.spef $(RELEASE_PARASITICS)/parasitics/FF.spef &: $(TOP_BUILD)/final.gds
+	$(SIGNOFF) run signoff/buchu_smu.toml --only parasitics --out $(RELEASE_PARASITICS) -j $(NUM_CORES)
+	test -f $(RELEASE_PARASITICS)/parasitics/SS.spef && test -f $(RELEASE_PARASITICS)/parasitics/FF.spef
+
 eco-layout: $(ECO_RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/5_route.odb: $(TOP_BUILD)/final.gds $(ECO)/edits.tcl flow/eco/eco.tcl \
-  $(RELEASE_SIGNOFF)/parasitics/SS.spef $(RELEASE_SIGNOFF)/parasitics/FF.spef
+  $(RELEASE_PARASITICS)/parasitics/SS.spef $(RELEASE_PARASITICS)/parasitics/FF.spef
 	rm -rf $(ECO)/orfs && mkdir -p $(ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_released.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_released.sdc
 	$(orfs) $(ECO_FLOW) ECO_EDITS=$(abspath $(ECO)/edits.tcl) ECO_SUMMARY=$(abspath $(ECO)/summary.txt) \
-	  ECO_SPEF_SLOW=$(abspath $(RELEASE_SIGNOFF)/parasitics/SS.spef) \
-	  ECO_SPEF_FAST=$(abspath $(RELEASE_SIGNOFF)/parasitics/FF.spef) \
+	  ECO_SPEF_SLOW=$(abspath $(RELEASE_PARASITICS)/parasitics/SS.spef) \
+	  ECO_SPEF_FAST=$(abspath $(RELEASE_PARASITICS)/parasitics/FF.spef) \
 	  RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=5_eco run
 	test -f $@
 
@@ -86,9 +93,10 @@ $(ECO)/final.gds: $(ECO_RESULTS)/5_route.odb
 	cp -p $(ECO_RESULTS)/6_final.gds $@
 
 # SIGN-OFF AND CHECKS
-# The checks read the released partition and the ECO's top.
+# The ECO is signed off at the release bars. The checks read the released
+# partition and the ECO's top.
 eco-signoff: $(ECO)/final.gds
-	$(SIGNOFF) run signoff/buchu_smu_eco.toml --out $(ECO_SIGNOFF) -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/buchu_smu_eco.toml --release --out $(ECO_SIGNOFF) -j $(NUM_CORES)
 
 eco-checks:
 	$(CHECK_MAKE) checks CHECKS=$(ECO)/checks CHECK_TOP=$(ECO_SIGNOFF) CHECK_DESIGN=$(ECO_SOURCE)/design.json
