@@ -11,7 +11,7 @@ ECO_RESULTS := $(ECO)/orfs/results/asap7/buchu_smu/base
 ECO_SIGNOFF := build/signoff/buchu_smu-eco
 RELEASE_PARASITICS := build/signoff/buchu_smu-parasitics
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-signoff eco-checks eco
+.PHONY: eco-source eco-synth eco-layout eco-final eco-picture eco-signoff eco-checks eco
 
 eco: eco-final
 	$(TOP_MAKE) eco-signoff eco-checks
@@ -91,6 +91,14 @@ $(ECO)/final.gds: $(ECO_RESULTS)/5_route.odb
 	cp -p $(ECO_RESULTS)/6_final.def $(ECO)/final.def
 	cp -p $(ECO_RESULTS)/6_final.v $(ECO)/final.v
 	cp -p $(ECO_RESULTS)/6_final.gds $@
+	$(TOP_MAKE) eco-picture
+
+eco-picture:
+	mkdir -p runs
+	DEF_IN=$(ECO)/final.def IMAGE=$(abspath runs/eco_cells.png) PICTURE_LEFS="$(TOP_LEFS)" \
+	  ECO_CELLS="$$(sed -n 's/^added_cells //p' $(ECO)/summary.txt | tr -d '{}')" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/eco/picture.tcl > $(ECO)/picture.log 2>&1 \
+	  || (tail $(ECO)/picture.log; false)
 
 # SIGN-OFF AND CHECKS
 # The ECO is signed off at the release bars. The checks read the released
