@@ -206,11 +206,11 @@ model:
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the partition to GDS, its views and its sign-off, then the
-# top to GDS. The top's sign-off and the project's checks then run in the background
-# beside the ECO, which starts from the released top's sign-off parasitics and has
-# its own sign-off at the release bars and its own checks. A failing sign-off or check does not stop
-# the steps after it. The run's commit is written first, for the hand-off manifest;
-# RUN names the run.
+# top to GDS and its sign-off, then the project's own checks, then the ECO on the
+# released top with its own sign-off at the release bars and its own checks. The
+# sign-offs run one after the other, because two of them side by side outgrow the
+# machine's memory. A failing sign-off or check does not stop the steps after it.
+# The run's commit is written first, for the hand-off manifest; RUN names the run.
 RUN ?= signoff
 RUN_FILE := build/run.txt
 
@@ -219,26 +219,7 @@ signoff:
 	echo "run=$(RUN) commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs/*.png' || echo -modified)" > $(RUN_FILE)
 	$(MAKE) --no-print-directory bank-final bank-views bank-clock-model
 	@failed=0; \
-	for step in bank-signoff top-final cells; do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
-	done; \
-	$(MAKE) --no-print-directory signoff-released > build/signoff-released.log 2>&1 & \
-	released=$$!; \
-	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
-	wait $$released || failed=$$((failed + 1)); \
-	cat build/signoff-released.log; \
-	test $$failed -eq 0
-
-signoff-released:
-	@failed=0; \
-	for step in top-signoff checks; do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
-	done; \
-	test $$failed -eq 0
-
-signoff-eco:
-	@failed=0; \
-	for step in eco-final eco-signoff eco-checks; do \
+	for step in bank-signoff top-final cells top-signoff checks eco-final eco-signoff eco-checks; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
 	done; \
 	test $$failed -eq 0
@@ -286,4 +267,4 @@ handoff:
 	  $(foreach run,func_SS func_FF shift_SS shift_FF,$(call handoff_copy,eco/flat/timing_$(run).rpt,$(ECO)/checks/flat_top/timing_$(run).log,$(ECO_DATABASE)))
 	cat $(HANDOFF)/MANIFEST
 
-.PHONY: signoff signoff-released signoff-eco handoff cells
+.PHONY: signoff handoff cells

@@ -63,7 +63,7 @@ ECO_FLOW = $(filter-out WORK_HOME=%,$(TOP_BACKEND_FLOW)) WORK_HOME=$(abspath $(E
 
 # RELEASED PARASITICS
 # Sign-off's own extraction of the released top, in a run of that check alone, so
-# that the ECO need not wait for the released top's whole sign-off.
+# that the ECO does not depend on the released top's whole sign-off.
 $(RELEASE_PARASITICS)/parasitics/SS.spef $(RELEASE_PARASITICS)/parasitics/FF.spef &: $(TOP_BUILD)/final.gds
 	$(SIGNOFF) run signoff/buchu_smu.toml --only parasitics --out $(RELEASE_PARASITICS) -j $(NUM_CORES)
 	test -f $(RELEASE_PARASITICS)/parasitics/SS.spef && test -f $(RELEASE_PARASITICS)/parasitics/FF.spef
