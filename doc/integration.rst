@@ -355,6 +355,10 @@ rebuilt, and the target fails when a view is missing or older than its level's r
    * - ``flat/timing_func_SS.rpt``, ``_func_FF.rpt``, ``_shift_SS.rpt``, ``_shift_FF.rpt``
      - flat timing across both levels: setup at SS and hold at SS and FF, the worst paths of each,
        and each partition port group's leg against its budget
+   * - ``eco/buchu_smu.gds``, ``.v``, ``_kit_rc.spef``, ``_func.sdc``, ``_shift.sdc``
+     - the top of release 1.1, after the ECO, with the same partition views as above
+   * - ``eco/flat/``
+     - the flat netlist, clock and timing reports of release 1.1, as in ``flat/``
 
 The SRAM views (abstract, timing view and simulation model) belong to the ASAP7 platform and are
 not copied. The hand-off holds no abstract or timing view of the top.
@@ -429,3 +433,55 @@ given under Hand-off.
      - sign-off bench figures
 
 The insertion and skew of ``reg_clk`` and power at the slow and fast corners are not measured.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one register field. ``STATUS[3]``, which reads 0 in release 1.0, is a sticky
+flush done flag, set at the edge at which a flush ends and cleared by writing 1 to it, as the
+interface specification gives it (Flush, and Requests that meet). Nothing else at the ports
+changes, and the pins, outline, placement of every released cell and the partition views are
+release 1.0's.
+
+The change was made as a functional ECO on release 1.0's routed top. The register unit holds the
+flag and one more register, which sees the end of a flush one cycle after ``FLUSH[0]`` falls, and
+the read value adds that cycle, so no flush logic leaves the hub. Both registers are scan flops in
+the register port's fence, on the clock leaf of their neighbours and in the ``clk`` chain behind
+``u_resp.lsu_ldr_data[241]``, and the new logic sits in the fill just above that fence. An
+integrator who takes release 1.1 uses the views in ``eco/`` of the hand-off with the partition's
+views, which are unchanged.
+
+Release 1.1 is built from commit d7cb38f, and its figures come from run 17, a ``make signoff``
+of a clean clone at that commit (run record "Release 1.1: the flush done ECO"). Every figure of
+release 1.0 above holds for release 1.1 as well, except those below, which run 17 measured on the
+patched top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - figure
+     - value
+     - source
+   * - cells added, removed, moved and resized by the ECO, nets rerouted
+     - 12, 2, 0 and 0, 41
+     - sign-off, run 17
+   * - setup slack at SS and hold slack at SS and FF, top alone with the port budgets
+     - +51.2 ps, +22.9 ps and +13.8 ps
+     - sign-off, run 17
+   * - flat timing across both levels, ``func`` and ``shift``
+     - setup +51.2 ps SS, hold +19.0 ps SS and +10.2 ps FF
+     - ``make eco-checks``, run 17
+   * - clock insertion and skew under OCV at SS
+     - 543.4 ps and 72.8 ps
+     - ``make eco-checks``, run 17
+   * - static drop, top and both levels
+     - 0.72% VDD and 0.66% VSS; 1.10% VDD and 1.01% VSS
+     - sign-off and ``make eco-checks``, run 17
+   * - placed cells, slice
+     - 127,792 and 20 SRAMs
+     - ``make eco-checks`` (area), run 17
+   * - power at TT on the workload, slice
+     - 139.1 mW (estimate)
+     - sign-off, run 17
+

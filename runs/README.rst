@@ -179,3 +179,24 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 0
      - 21,265 partition, 42,722 spine
      - release 1.0; same final DEFs as run 15
+   * - ECO 1 to 4
+     - ``buchu_smu`` ECO trials on run 16's top: cone cut at registers, then reused nets, the end
+       taken in the register unit, reuse proved
+     - ECO sign-off without deck, mutants and bench
+     - -260 (trial 1), -129 (2), +51.2 (3, 4)
+     - 0 (4)
+     - +13.8 (FF, 4)
+     - 0 (4)
+     - 0 (router, 4)
+     - +70, +6, +6, +10 logic cells and 1 or 2 registers
+     - release 1.1; trial 3 failed equivalence
+   * - 17
+     - both levels and the ECO, ``make signoff`` of a clean clone at d7cb38f
+     - GDS, sign-off, ECO sign-off at the release bars, ECO checks
+     - +27.5 partition, +51.2 top and ECO (sign-off)
+     - 0
+     - +6.5, +13.8, +13.8 (FF)
+     - 0
+     - 0
+     - 21,265 partition, 42,722 spine; ECO +12 and -2
+     - release 1.1; the released top's sign-off was killed (out of memory) and run again
