@@ -189,7 +189,20 @@ sign-off's extraction alone.
 ``make signoff`` therefore ended with exit status 2. Commit 16fc701 puts the sign-offs back in one
 sequence. The released top's sign-off and checks were then run again by hand on run 17's
 databases, one after the other: ``make top-signoff NUM_CORES=4`` gave SIGNOFF PASS, 30 checks
-(``record`` 21 of 21, drc 6,407 s, mutants 5,403 s), and ``make checks`` followed.
+(``record`` 21 of 21, drc 6,407 s, mutants 5,403 s), and ``make checks`` followed: 6 of 6
+passed (scan, known, area, flat timing, flat clock, ir).
+
+Partition views, one corner a session
+-------------------------------------
+
+A timing view written with several corners loaded can carry the slow corner's clock-to-output into
+the fast view and so hide hold misses at the top. The partition's views are written by one
+session a corner (``flow/smu_bank/backend.mk``, views), from constraints without
+``set_driving_cell``. Read on run 17's views: the clock-to-output arcs of the 630 rising-edge
+output timings span 346.6 to 504.2 ps in the SS view, 260.3 to 371.8 ps in TT and 212.4 to
+302.6 ps in FF (first table entry). The clock model is written by one session with all three
+corners; run again on run 17's routed partition with the fast corner alone, it gave the same FF
+figures to 0.1 ps (flops 151.4, 159.0, 167.0 ps; SRAM clock pins 161.3 to 166.4 ps).
 
 Not checked
 -----------
