@@ -451,10 +451,10 @@ the register port's fence, on the clock leaf of their neighbours and in the ``cl
 integrator who takes release 1.1 uses the views in ``eco/`` of the hand-off with the partition's
 views, which are unchanged.
 
-Release 1.1 is built from commit d7cb38f, and its figures come from run 17, a ``make signoff``
-of a clean clone at that commit (run record "Release 1.1: the flush done ECO"). Every figure of
-release 1.0 above holds for release 1.1 as well, except those below, which run 17 measured on the
-patched top.
+Release 1.1 is commit f043a32, and its figures come from run 18, one ``make signoff`` of a clean
+clone at that commit followed by ``make handoff`` (run record "Release 1.1: the flush done ECO").
+Every figure of release 1.0 above holds for release 1.1 as well, except those below, which run 18
+measured on the patched top.
 
 .. list-table::
    :header-rows: 1
@@ -465,23 +465,23 @@ patched top.
      - source
    * - cells added, removed, moved and resized by the ECO, nets rerouted
      - 12, 2, 0 and 0, 41
-     - sign-off, run 17
+     - sign-off, run 18
    * - setup slack at SS and hold slack at SS and FF, top alone with the port budgets
      - +51.2 ps, +22.9 ps and +13.8 ps
-     - sign-off, run 17
+     - sign-off, run 18
    * - flat timing across both levels, ``func`` and ``shift``
      - setup +51.2 ps SS, hold +19.0 ps SS and +10.2 ps FF
-     - ``make eco-checks``, run 17
+     - ``make eco-checks``, run 18
    * - clock insertion and skew under OCV at SS
      - 543.4 ps and 72.8 ps
-     - ``make eco-checks``, run 17
+     - ``make eco-checks``, run 18
    * - static drop, top and both levels
      - 0.72% VDD and 0.66% VSS; 1.10% VDD and 1.01% VSS
-     - sign-off and ``make eco-checks``, run 17
+     - sign-off and ``make eco-checks``, run 18
    * - placed cells, slice
      - 127,792 and 20 SRAMs
-     - ``make eco-checks`` (area), run 17
+     - ``make eco-checks`` (area), run 18
    * - power at TT on the workload, slice
      - 139.1 mW (estimate)
-     - sign-off, run 17
+     - sign-off, run 18
 

@@ -38,15 +38,19 @@ bounded at twice that, since the router may also take up neighbouring wires.
      - goal
      - trial 4
      - run 17
+     - run 18
    * - ``cells_added``
      - at most 12
+     - 12
      - 12
      - 12
    * - ``cells_removed``
      - at most 2
      - 2
      - 2
+     - 2
    * - ``cells_moved``
+     - 0
      - 0
      - 0
      - 0
@@ -54,8 +58,10 @@ bounded at twice that, since the router may also take up neighbouring wires.
      - 0
      - 0
      - 0
+     - 0
    * - ``nets_rerouted``
      - at most 70
+     - 41
      - 41
      - 41
 
@@ -192,6 +198,46 @@ databases, one after the other: ``make top-signoff NUM_CORES=4`` gave SIGNOFF PA
 (``record`` 21 of 21, drc 6,407 s, mutants 5,403 s), and ``make checks`` followed: 6 of 6
 passed (scan, known, area, flat timing, flat clock, ir).
 
+Run 18
+------
+
+Run 18 is ``make signoff NUM_CORES=8 RUN=18`` of a clean clone at commit f043a32, whose flow is that
+of commit 16fc701 with the sign-offs in one sequence. It ran uninterrupted from 12:15 to 14:33 and
+ended with exit status 0; ``make handoff`` followed (40 views, none missing or stale). Every step
+gave the figures of run 17: the two levels' final DEFs and the ECO's final DEF are the same as run
+17's (SHA-256), the sign-off command's figures of all three configurations agree but for simulation
+times, and the project's check logs of both tops are the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - partition to GDS, views, clock model
+     - same final DEF as runs 16 and 17
+   * - ``signoff run signoff/smu_bank.toml``
+     - SIGNOFF PASS, 29 checks; mutants 29 of 30 and 17 of 20 (19, 96, 98, 108 survive)
+   * - top to GDS, ``make cells``
+     - same final DEF as runs 16 and 17
+   * - ``signoff run signoff/buchu_smu.toml``
+     - SIGNOFF PASS, 30 checks, ``record`` 21 of 21; drc 3,394 s, mutants 2,454 s (30 of 30 and 18
+       of 20; 95 and 97 survive)
+   * - ``make checks`` on the released top
+     - 6 of 6
+   * - sign-off's extraction of the released top, alone
+     - PASS, 319 s
+   * - ECO stage, fill, report, GDS and picture
+     - final DEF the same as run 17's; the picture unchanged
+   * - ``signoff run signoff/buchu_smu_eco.toml --release``
+     - SIGNOFF PASS, 31 checks, ``record`` 21 of 21, ``goals`` 6 of 6; drc 3,049 s, mutants 2,201 s
+       (30 of 30 and 18 of 20 caught; 95 and 97 survive, as in release 1.0)
+   * - ``make eco-checks``
+     - 6 of 6: 65 chains (longest 451), known, area, flat timing (setup +51.2 ps SS, hold +19.0 ps
+       SS and +10.2 ps FF), flat clock (insertion 543.4 ps, skew under OCV 72.8 ps at SS), IR sum
+       1.10% VDD and 1.01% VSS
+   * - ``make handoff``
+     - 40 views with checksums, the ECO's among them
+
 Partition views, one corner a session
 -------------------------------------
 
@@ -217,5 +263,5 @@ Not checked
   pass.
 - The reference model would treat a ``FLUSH`` write that the core took before an ``rst_n`` but
   acknowledged after it as a live flush. No case drives that order.
-- Run 17 was not one uninterrupted ``make signoff`` that passed, so the ECO's sign-off from a clean
-  checkout stands on run 17's ECO steps and the released top's sign-off on its rerun.
+- Run 17 was not one uninterrupted ``make signoff`` that passed; run 18 is, and gave the same
+  figures.

@@ -200,3 +200,13 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 0
      - 21,265 partition, 42,722 spine; ECO +12 and -2
      - release 1.1; the released top's sign-off was killed (out of memory) and run again
+   * - 18
+     - both levels and the ECO, one uninterrupted ``make signoff`` of a clean clone at f043a32
+     - GDS, sign-off, ECO sign-off at the release bars, checks of both tops, hand-off
+     - +27.5 partition, +51.2 top and ECO (sign-off)
+     - 0
+     - +6.5, +13.8, +13.8 (FF)
+     - 0
+     - 0
+     - 21,265 partition, 42,722 spine; ECO +12 and -2
+     - release 1.1; same final DEFs and figures as run 17
