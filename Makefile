@@ -95,13 +95,12 @@ clean-bank:
 include flow/top/top.mk
 include flow/smu_bank/backend.mk
 include flow/top/backend.mk
-include flow/eco/eco.mk
 
 # CI
 # Every step runs, whatever the ones before it gave, and is counted. A sign-off
 # run passes with SIGNOFF PASS, OPEN or PARTIAL, which all exit 0.
 CI := build/ci
-CI_STEPS := signoff-bank signoff-top signoff-eco bank-flow bank-checks bank-equiv early-bank top-synth \
+CI_STEPS := signoff-bank signoff-top bank-flow bank-checks bank-equiv early-bank top-synth \
   early-top floorplan
 
 ci:
@@ -124,10 +123,6 @@ ci-signoff-bank:
 
 ci-signoff-top:
 	$(SIGNOFF) run signoff/buchu_smu.toml --only lock,design,bench,mutants,coverage --out $(CI)/signoff_buchu_smu -j $(NUM_CORES)
-
-# The ECO's configuration on the patched sources.
-ci-signoff-eco: eco-source
-	$(SIGNOFF) run signoff/buchu_smu_eco.toml --only lock,design,bench --out $(CI)/signoff_buchu_smu_eco -j $(NUM_CORES)
 
 # The partition flow through global placement, in a folder of its own. The checks
 # then fail on a constraint that matches nothing, an unconstrained endpoint, an
@@ -206,10 +201,8 @@ model:
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the partition to GDS, its views and its sign-off, then the
-# top to GDS and its sign-off, then the project's own checks, then the ECO on the
-# released top with its own sign-off at the release bars and its own checks. The
-# sign-offs run one after the other, because two of them side by side outgrow the
-# machine's memory. A failing sign-off or check does not stop the steps after it.
+# top to GDS and its sign-off, then the project's own checks. The sign-offs run one
+# after the other, because two of them side by side outgrow the machine's memory. A failing sign-off or check does not stop the steps after it.
 # The run's commit is written first, for the hand-off manifest; RUN names the run.
 RUN ?= signoff
 RUN_FILE := build/run.txt
@@ -219,7 +212,7 @@ signoff:
 	echo "run=$(RUN) commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs/*.png' || echo -modified)" > $(RUN_FILE)
 	$(MAKE) --no-print-directory bank-final bank-views bank-clock-model
 	@failed=0; \
-	for step in bank-signoff top-final cells top-signoff checks eco-final eco-signoff eco-checks; do \
+	for step in bank-signoff top-final cells top-signoff checks; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
 	done; \
 	test $$failed -eq 0
@@ -235,7 +228,6 @@ cells:
 HANDOFF := build/handoff
 TOP_DATABASE := $(TOP_RESULTS)/6_final.odb
 BANK_DATABASE := $(BANK_RESULTS)/6_final.odb
-ECO_DATABASE := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_BANK := build/signoff/smu_bank
 SIGNOFF_TOP := build/signoff/buchu_smu
 handoff_copy = --copy $(1) $(2) $(3)
@@ -257,14 +249,7 @@ handoff:
 	  $(foreach mode,func shift,$(call handoff_copy,buchu_smu/buchu_smu_$(mode).sdc,constraints/buchu_smu_$(mode).sdc,constraints/buchu_smu_$(mode).sdc)) \
 	  $(call handoff_copy,flat/buchu_smu_flat.v,$(CHECKS)/buchu_smu_flat.v,$(TOP_DATABASE)) \
 	  $(foreach corner,SS TT FF,$(call handoff_copy,flat/clock_$(corner).rpt,$(CHECKS)/flat_top/clock_$(corner).log,$(TOP_DATABASE))) \
-	  $(foreach run,func_SS func_FF shift_SS shift_FF,$(call handoff_copy,flat/timing_$(run).rpt,$(CHECKS)/flat_top/timing_$(run).log,$(TOP_DATABASE))) \
-	  $(call handoff_copy,eco/buchu_smu.gds,$(ECO)/final.gds,$(ECO_DATABASE)) \
-	  $(call handoff_copy,eco/buchu_smu.v,$(ECO_SIGNOFF)/layout/final.v,$(ECO_DATABASE)) \
-	  --extracted eco/buchu_smu_kit_rc.spef $(ECO_DATABASE) $(foreach corner,SS TT FF,$(ECO_SIGNOFF)/parasitics/$(corner).spef) \
-	  $(foreach mode,func shift,$(call handoff_copy,eco/buchu_smu_$(mode).sdc,constraints/buchu_smu_$(mode).sdc,constraints/buchu_smu_$(mode).sdc)) \
-	  $(call handoff_copy,eco/flat/buchu_smu_flat.v,$(ECO)/checks/buchu_smu_flat.v,$(ECO_DATABASE)) \
-	  $(foreach corner,SS TT FF,$(call handoff_copy,eco/flat/clock_$(corner).rpt,$(ECO)/checks/flat_top/clock_$(corner).log,$(ECO_DATABASE))) \
-	  $(foreach run,func_SS func_FF shift_SS shift_FF,$(call handoff_copy,eco/flat/timing_$(run).rpt,$(ECO)/checks/flat_top/timing_$(run).log,$(ECO_DATABASE)))
+	  $(foreach run,func_SS func_FF shift_SS shift_FF,$(call handoff_copy,flat/timing_$(run).rpt,$(CHECKS)/flat_top/timing_$(run).log,$(TOP_DATABASE)))
 	cat $(HANDOFF)/MANIFEST
 
 .PHONY: signoff handoff cells
