@@ -1,8 +1,8 @@
 Buchu-SMU design review
 =======================
 
-The plan was reviewed three times by reviewers who had no part in it. The first two were given
-only the requirements and the plan, and the third is described in its own section. Each finding
+The plan was reviewed four times by reviewers who had no part in it. The first two were given
+only the requirements and the plan, and the third and fourth are described in their own sections. Each finding
 below came with a failing case worked through the plan step by step. The plan and the interface
 specification carry every fix.
 
@@ -292,3 +292,74 @@ specification and the protocol models note.
        completes. The path from ``rst_n`` is bounded to one core period.
      - bench ``reset_core``, case ``reset_core_traffic`` (a ready output high at the second edge
        fails); the 909 ps bound from ``rst_n``, timed in the sign-off of run 10
+
+Fourth review: SRAM clock gates
+-------------------------------
+
+Release 1.2 adds a clock gate in front of each SRAM macro (plan, Power). The change was reviewed
+as drafted, before any of it was committed. The reviewer was given the requirements, the plan with
+its new Power section, and the drafted change to the SRAM wrapper and the partition's clock tree
+hooks, with release 1.1's databases and sign-off reports to read. The reviewer timed release 1.1's partition with each
+SRAM's clock buffer swapped for the planned gate, and reran the flat clock check on it, so the
+figures in rows 1 and 2 are estimates on that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The planned ``ICGx2`` takes 78.3 ps at SS into the 25 fF macro clock pin, where the leaf
+       buffer copy took about 28 ps. Each SRAM clock pin arrives about 43 ps late, and the flat
+       clock check at SS reads 104.4 ps of skew under OCV against the limit of 100 ps.
+     - high
+     - The gate is the SLVT ``ICGx8DC`` (about 25 ps), and the layout feeds each gate from the
+       tree net that puts its macro 20 ps ahead of the nearby flops, measured on the estimated
+       wires. The partition's clock model gives the macro pins with the flops.
+     - the partition's clock model and the flat clock check at SS, TT and FF of the release run
+   * - 2
+     - With the slower gate, hold at the macro inputs at FF falls from 22.0 to 2.3 ps, and 163
+       of the 370 macro input pins fall under the flow's 10 ps hold margin.
+     - high
+     - As row 1. The 20 ps lead also takes from the macro inputs' 50 ps hold, against their 75 ps
+       and more of setup slack.
+     - the partition's hold at FF in its sign-off and in flat timing, and the hold buffer count
+       by cause
+   * - 3
+     - A fault that holds a gate open (enable or test enable stuck at 1) leaves the array as it
+       was, because ``ce_in`` still controls the macro, and the read register loads only after
+       a read. No port of the bench sees it, so such a mutant survives.
+     - medium
+     - None in the design. The unit bench of the wrapper counts the macro's clock edges in every
+       cycle and fails on an open gate. A survivor of this kind is listed as open with that
+       reason.
+     - ``make check-sram-gate`` (fails on a copy with the enable tied to 1 and on one with the
+       test enable tied to 0); the mutant runs of the release run
+   * - 4
+     - The plan said that every gate stays closed during a core reset. The init walk's request is
+       not held off by the reset, so the mask macro's gate passes every edge while the reset is
+       held and row 0 of the mask macro is written with zeros, as in release 1.1.
+     - low
+     - The plan states the behaviour. Nothing changes in the RTL.
+     - no bench case checks the mask macro's edges during reset. The bench's ``reset_core`` run
+       checks the outcome after the reset.
+   * - 5
+     - Four partitions at the planned goal of 24.0 mW and the spine at 17.85 mW come to
+       113.85 mW, above the slice goal of 112.0 mW, and the goals were not yet in the sign-off
+       configurations.
+     - low
+     - The partition goal is 23.5 mW, which with the spine at its release 1.1 figure gives
+       111.9 mW. Both goals are in the configurations.
+     - the sign-off's power goal at each level
+
+The reviewer also worked through these cases and found no fault: setup of the gate's enable at SS
+(+225.8 ps against +220.8 ps at ``ce_in`` before), hold of the enable, the macro read path at SS,
+the fixed latencies (the gate adds clock delay only), the register-port reset (it does not reach the
+bank), a bank enabled again or disabled in mid-access (``ce`` depends only on registers, and the
+gate's latch follows it while ``bank_clk`` is low), four-state simulation before the reset, scan
+shift and capture, equivalence (the gate cells have the same function, and synthesis keeps each
+wrapper's gate), glitches, and the power arithmetic (7.85 mW saved a partition).

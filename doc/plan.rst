@@ -86,7 +86,8 @@ Bank units
    * - ``smu_bank_out``
      - outbound buffer of 2 entries and the sector-out bus to the spine
    * - ``smu_sram``
-     - wrapper around ``fakeram_256x64``, chip enable held off during scan shift
+     - wrapper around ``fakeram_256x64`` with the macro's own clock gate, chip enable held off
+       during scan shift
 
 The wrappers ``smu_icg`` (the kit's integrated clock gate with its test enable on ``scan_en``),
 ``smu_sync`` (two-flop synchronizer) and ``smu_rst_sync`` (reset synchronizer with a
@@ -544,14 +545,186 @@ buffer goes in. Each early branch gets delay buffers ahead of its head until it 
 buffer's delay of the target. In run 13 the flat clock check read 535.6 ps of insertion and
 38.6 ps of skew at SS, 410.2 and 34.1 ps at TT and 346.1 and 34.5 ps at FF.
 
-Power
------
+Power grid
+----------
 
 The partition's grid runs from the M1 rails to M6 straps, with straps over the macros and the
 supply pins on M6. The top lands M7 straps on those pins and feeds them from an M8 and M9 mesh.
 The static drop limit of 3% is split as 1.0% in the partition and 2.0% at the top, because the
 drops of the two levels add. Each active SRAM macro is counted at 1.5 mW, since its view carries
 no power, so every drop figure is an estimate.
+
+Power
+-----
+
+Power is judged at TT on the routed netlist with extracted parasitics and the activity of the
+bench's ``workload`` run. Each macro is charged 1.5 mW on top of its view, as for IR drop, because
+the abstract view has no power tables. Every power figure that involves a macro is therefore an
+estimate.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 (run 18) gives 30.3 mW for a partition and 139.1 mW for the slice, of which the spine
+takes 17.9 mW. The table splits the sign-off's per-instance power of run 18 (the whole
+``workload`` run of 2,908.7 ns) by class. The project's own breakdown of the same databases, for
+the workload window alone and for a stretch without traffic, is in the run record of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - partition (mW)
+     - spine (mW)
+   * - SRAM macros, clock pin (5 macros)
+     - 14.86
+     - none
+   * - SRAM macros, other pins and leakage
+     - 0.72
+     - none
+   * - SRAM macros, fixed charge (5 x 1.5 mW)
+     - 7.50
+     - none
+   * - registers
+     - 3.65
+     - 5.54
+   * - clock buffers and clock gates
+     - 1.90
+     - 2.08
+   * - combinational logic
+     - 0.83
+     - 4.19
+   * - hold buffers
+     - 0.31
+     - 0.59
+   * - repair buffers and rebuilt gates
+     - 0.56
+     - 5.46
+   * - total
+     - 30.32
+     - 17.85
+
+The macro's view charges 1.345 pJ on every clock edge, whatever ``ce_in`` does, and ``bank_clk``
+is the only gate in front of the macros. Each macro is therefore charged about 2.97 mW for its clock
+alone, 14.9 mW of the partition's 30.3 mW. In the same run the data macros' ``ce_in`` is high in
+43.7% of the cycles and the mask macro's in 60.8%, since a bank takes one sector every fourth
+cycle, each RMW reads and writes all five macros, loads and evictions read them, and an eviction
+writes the mask macro alone. The registers come next, and the largest share of them is the merge
+queue's input buffer (1,024 enable flops, 1.29 mW) and the outbound buffer (608 flops, 0.83 mW),
+which take their clock on every cycle and load new data in a minority of them.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each macro gets an ``smu_icg`` of its own inside ``smu_sram``, between ``bank_clk`` and the macro's
+``clk``. Its enable is the wrapper's ``ce`` input, so the macro is clocked exactly in the cycles in
+which it reads or writes: the RMW read and write, the load read, the eviction read, the eviction's
+mask write and each write of the init walk. The macro keeps its own ``ce_in``, still held low
+during scan shift. The gate behaves as follows:
+
+- Scan shift. ``scan_en`` drives the gate's test enable, as on every other gate of the design, so
+  the macro is clocked during shift with ``ce_in`` low and its contents are kept.
+- Core reset. The registers behind the data macros' ``ce`` are reset, so their gates close from
+  the first reset edge on. The init walk's request is not held off by the reset, so the mask
+  macro's gate passes every edge while the reset is held and row 0 of the mask macro is written
+  with zeros in each of those cycles, as in release 1.1. The walk then starts again at row 0.
+- Register-port reset. It does not reach the bank.
+- Init walk. Each walk write raises the mask macro's ``ce`` and opens its gate for that cycle. The
+  data macros' gates stay closed.
+- Bank disabled. ``bank_clk`` stops low, so the macro gets no edge whatever ``ce`` does. The gate's
+  latch is open while its clock is low and follows ``ce``, which the bank's held registers keep
+  steady, so the first edge after the bank is enabled again passes exactly when ``ce`` asks for it,
+  as ``ce_in`` alone did before. A read issued in the first cycle after either reset or after a
+  bank is enabled again therefore sees the same macro edge as in release 1.1.
+
+The macro's read data now holds its last value in cycles without an edge, where the model gave an
+unknown value before. The read register in ``smu_rmw`` loads only in the cycle after a read, so
+nothing downstream sees the difference.
+
+The gate's enable is the same cone as ``ce_in`` without the scan term, and the gate checks it
+against its own clock pin. The gate delay sets the macro's clock, so the layout places the gate
+by its clock arrival:
+
+- Each gate leaves ``bank_clk`` before the clock tree is built, is placed beside its macro's clock
+  pin afterwards, and is fed from the net of the tree whose arrival plus the gate's delay comes
+  nearest to 20 ps ahead of the flops of the leaf nearest the macro. Up to seven nets within
+  60 um are tried on the estimated wires.
+- The gate cell is the SLVT ``ICGx8DC``. Driving the 25 fF macro pin, it takes about 25 ps at SS,
+  about as long as a leaf buffer, where the ``ICGx2`` took about 78 ps with a 138 ps slew. Fed
+  beside a leaf, the ``ICGx2`` put the macros 43 ps behind the flops, which read 104.4 ps of skew
+  under OCV in the flat clock check at SS and cut the hold margin at the macro inputs at FF to
+  2.3 ps.
+- The macros are clocked 20 ps ahead of their flops on purpose. Every macro input needs about
+  50 ps of hold at every corner in the macro's view, which release 1.1 met with 857 hold buffers a
+  partition, while the macro inputs keep 75 ps and more of setup slack at SS and the macro's read
+  paths gain. In the flat clock check the lead adds to the skew over every flop and SRAM clock pin.
+- The enable has over 200 ps of setup slack at the gate at SS, against the partition's worst path
+  of about +20 ps (``ld_row`` into the load queue), so the gate's earlier clock costs nothing.
+
+The saving follows from the enables' duty in run 18: 4 x 2.97 x (1 - 0.437) + 2.97 x (1 - 0.608) =
+7.8 mW per partition. The five gates add about 0.01 mW. The partition is then expected at about
+22.5 mW and the slice at about 139.1 - 4 x 7.8 = 107.9 mW (estimates). The sign-off's power check
+on a trial layout with the gates gave 22.4 mW for the partition.
+
+Other registers
+~~~~~~~~~~~~~~~
+
+The merge queue's input buffer and the outbound buffer could save up to about 1.0 mW and 0.6 mW
+per partition with a gate for each slot. The input buffer's write enable comes from the
+``st_*`` ports, whose budget leaves 420 ps inside the partition, and a gate checks its enable about
+one leaf delay earlier than the flops do. Neither is taken in release 1.2, because the SRAM gates
+alone meet both power targets with margin and each further gate would reopen the partition's port
+budgets. They stay listed as the next candidates.
+
+Hold and repair buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 holds 14,091 hold buffers (6.0% of the slice's cell area) and 9,432 timing repair
+buffers and rebuilt gates. The project's buffer-cause script sorts each chain by the pins that it
+ends on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers by cause
+     - each partition
+     - spine
+   * - first cells behind an input port
+     - 745
+     - 0
+   * - scan links
+     - 725
+     - 1,258
+   * - SRAM pins
+     - 857
+     - none
+   * - flop to flop
+     - 0
+     - 697
+   * - partition boundary
+     - 59
+     - 2,404
+   * - other (spine output ports)
+     - 0
+     - 188
+
+Every scan-link hold buffer joins two flops on different clock leaves. The top already restitches
+each chain leaf by leaf after the tree, and the partition now does the same. The SRAM pins are
+answered by the macros' 20 ps clock lead. The partition's input ports carry a minimum input delay
+of 0, and the spine's rising-edge launch plus its crossbar lies well above that, so a minimum
+budget from flat timing would remove most of the 745. That needs a second budget at each port
+and is not taken in release 1.2. The spine's 2,404 boundary hold buffers sit on ``rd_data`` and its
+companions between the partitions' outputs and the landing registers, about two a bit, and depend
+on the top's clock balance against the partition's model.
+
+Targets
+~~~~~~~
+
+The specification sets at most 27.0 mW for a partition and 125.0 mW for the slice. From the
+estimate above we set our own goals in the sign-off configurations at 23.5 mW for a partition and
+112.0 mW for the slice. Four partitions at their goal and the spine at release 1.1's 17.9 mW come
+to 111.9 mW, so the spine is held to its release 1.1 figure. For the hold buffers we keep the
+release 1.1 share of 6.0% of cell area over the slice as a ceiling.
 
 Test
 ----

@@ -89,3 +89,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 workload = "test=workload"
 macro_mw.fakeram_256x64 = 1.5
+
+# POWER GOAL
+# The plan's estimate with the SRAM clock gates is 22.5 mW, with 1.0 mW kept for
+# the layout's own changes.
+[[goal]]
+figure = "power_mw"
+max = 23.5
