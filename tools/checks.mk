@@ -23,3 +23,12 @@ known_after_reset = $(SIM_EXE) sim $(2) tests/cases/known_after_reset_tb.sv -v $
 flat_session = $(3) $(PNR_EXE) -threads $(NUM_CORES) -exit $(1) > $(2) 2>&1; \
   status=$$?; grep -E "^(Error|\[ERROR)|FAIL|PASS|: worst|without a clock|unannotated|over their budget|^(u_bank|instance|insertion|skew|corner)" $(2); \
   exit $$status
+
+# SRAM CLOCK GATE UNIT RUN
+# A run passes on a clean exit with its verdict as the last line of the log.
+# $(call sram_gate,folder,sources)
+sram_gate = $(SIM_EXE) sim $(2) tests/cases/smu_sram_gate_tb.sv -v $(ICG_MODEL) \
+  --top smu_sram_gate_tb --seed 1 --threads 1 > $(1)/sim.log 2>&1; \
+  status=$$?; grep -m 10 ERROR $(1)/sim.log; \
+  grep -E "^[0-9]+ (cycles|reads|restarts)|FATAL|SRAM GATE" $(1)/sim.log; \
+  test $$status -eq 0 && tail -1 $(1)/sim.log | grep -qx "SRAM GATE PASS"
