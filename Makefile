@@ -100,7 +100,7 @@ include flow/top/backend.mk
 # Every step runs, whatever the ones before it gave, and is counted. A sign-off
 # run passes with SIGNOFF PASS, OPEN or PARTIAL, which all exit 0.
 CI := build/ci
-CI_STEPS := signoff-bank signoff-top bank-flow bank-checks bank-equiv early-bank top-synth \
+CI_STEPS := signoff-bank signoff-top sram-gate bank-flow bank-checks bank-equiv early-bank top-synth \
   early-top floorplan
 
 ci:
@@ -123,6 +123,10 @@ ci-signoff-bank:
 
 ci-signoff-top:
 	$(SIGNOFF) run signoff/buchu_smu.toml --only lock,design,bench,mutants,coverage --out $(CI)/signoff_buchu_smu -j $(NUM_CORES)
+
+# The SRAM wrapper and its clock gate, in a unit bench.
+ci-sram-gate:
+	$(MAKE) --no-print-directory check-sram-gate CHECKS=$(CI)/checks
 
 # The partition flow through global placement, in a folder of its own. The checks
 # then fail on a constraint that matches nothing, an unconstrained endpoint, an

@@ -7,7 +7,7 @@ CHECKS := build/checks
 CHECK_BANK ?= build/signoff/smu_bank
 CHECK_TOP ?= build/signoff/buchu_smu
 CHECK_DESIGN ?= design.json
-CHECK_STEPS := scan known area flat-timing flat-clock ir
+CHECK_STEPS := scan known area flat-timing flat-clock ir sram-gate
 
 # Sub-makes read the same files as this one.
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -140,3 +140,33 @@ flat-clock-run:
 # The static drops of the levels add, rail by rail.
 check-ir:
 	python3 scripts/ir_levels.py $(CHECK_BANK)/report.json $(CHECK_TOP)/report.json
+
+# SRAM CLOCK GATE
+# SRAM_GATE_RTL takes another copy of the wrapper in place of the design's.
+SRAM_GATE_RTL ?= rtl/smu_sram.sv
+
+.PHONY: check-sram-gate
+
+check-sram-gate:
+	mkdir -p $(CHECKS)/sram_gate
+	$(call sram_gate,$(CHECKS)/sram_gate,$(SRAM_GATE_RTL) rtl/smu_icg.sv model/fakeram_256x64.sv)
+
+# BUFFER CAUSES
+# Hold buffers and timing repair cells of both levels, sorted by the pins that
+# their chains end on. Any level's databases can be given on the command line.
+BUFFER_BANK_DEF ?= $(CHECK_BANK)/layout/final.def
+BUFFER_BANK_NETLIST ?= $(CHECK_BANK)/layout/final.v
+BUFFER_BANK_LEF ?= build/smu_bank/views/smu_bank.lef
+BUFFER_TOP_DEF ?= $(CHECK_TOP)/layout/final.def
+BUFFER_TOP_NETLIST ?= $(CHECK_TOP)/layout/final.v
+BUFFER_CELLS ?=
+BUFFER_OTHER_LIMIT ?= 5
+BUFFER_OUT ?= $(CHECKS)/buffer_causes
+
+.PHONY: buffer-causes
+
+buffer-causes:
+	python3 -B scripts/buffer_causes.py --out $(BUFFER_OUT) --other-limit $(BUFFER_OTHER_LIMIT) \
+	  --lef $(BUFFER_BANK_LEF) $(if $(BUFFER_CELLS),--cells $(BUFFER_CELLS)) \
+	  --level smu_bank:$(BUFFER_BANK_DEF):$(BUFFER_BANK_NETLIST):4 \
+	  --level buchu_smu:$(BUFFER_TOP_DEF):$(BUFFER_TOP_NETLIST):1
