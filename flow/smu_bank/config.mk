@@ -73,6 +73,12 @@ export POST_CTS_TCL     = flow/smu_bank/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SDC         = $(SDC_FILE)
 export SRAM_CLOCK_PIN   = clk
+export SRAM_GATE_CLOCK_PIN = CLK
+export SRAM_GATE_MASTER = ICGx8DC_ASAP7_75t_SL
+# Tree buffers that may feed an SRAM gate lie within this many um of it.
+export SRAM_GATE_REACH  = 60
+export SRAM_CLOCK_LEAD  = 20
+export SRAM_GATE_TRIES  = 6
 # The tree is built of strong SLVT buffers, which took the tree builder's estimate
 # of the insertion at the slow corner from about 380 ps (its own choice, LVT) to
 # about 280 ps. The router's own bound on skew comes in as CTS_TOOL_ARGS.

@@ -1,17 +1,26 @@
 # CLOCK WIRES
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, clocked well ahead of
-# the flops, which costs hold buffers on every SRAM input. Their clock pins leave
-# the net here and are hung on the register tree once it stands.
-set ::sram_clock_nets {}
+# SRAM CLOCK GATES
+# Each SRAM is clocked through a gate of its own. An SRAM clocked ahead of the
+# flops around it costs hold buffers on every SRAM input, so the gates' clock pins
+# leave the net here and are hung on the register tree once it stands.
+set ::sram_gate_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
     continue
   }
-  set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
-  dict set ::sram_clock_nets [$inst getName] [[$pin getNet] getName]
-  $pin disconnect
+  set gate ""
+  foreach iterm [[[$inst findITerm $::env(SRAM_CLOCK_PIN)] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "no clock gate drives the clock pin of [$inst getName]"
+  }
+  set gate_clock [$gate findITerm $::env(SRAM_GATE_CLOCK_PIN)]
+  dict set ::sram_gate_nets [$inst getName] [list [$gate getName] [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
 }
-puts "SRAM clock pins taken off the net: [dict size $::sram_clock_nets]"
+puts "SRAM clock gates taken off the net: [dict size $::sram_gate_nets]"

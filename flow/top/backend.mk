@@ -41,7 +41,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/clock_trunk.tcl flow/top/clock_balance.tcl \
-  flow/top/scan_reorder.tcl \
+  flow/scan_reorder.tcl \
   $(TOP_FLOW_SDC) $(BANK_CLOCK_MODEL) $(BANK_LIB_FAST) $(TOP_BACKEND_SETTINGS)
 	$(orfs) $(TOP_BACKEND_FLOW) $(TOP_IMPORTED) do-4_1_cts
 	$(orfs) $(TOP_BACKEND_FLOW) $(TOP_IMPORTED) cts

@@ -170,7 +170,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # SCAN ORDER
-source flow/top/scan_reorder.tcl
+source flow/scan_reorder.tcl
 estimate_parasitics -placement
 
 # TIMING REPAIR
