@@ -206,10 +206,13 @@ model:
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the partition to GDS, its views and its sign-off, then the
 # top to GDS and its sign-off, then the project's own checks. The sign-offs run one
-# after the other, because two of them side by side outgrow the machine's memory. A failing sign-off or check does not stop the steps after it.
+# after the other, because two of them side by side outgrow the machine's memory.
+# Both sign-offs hold the release bars, so this run is also the release run. A
+# failing sign-off or check does not stop the steps after it.
 # The run's commit is written first, for the hand-off manifest; RUN names the run.
 RUN ?= signoff
 RUN_FILE := build/run.txt
+SIGNOFF_BARS ?=
 
 signoff:
 	mkdir -p build
@@ -217,7 +220,7 @@ signoff:
 	$(MAKE) --no-print-directory bank-final bank-views bank-clock-model
 	@failed=0; \
 	for step in bank-signoff top-final cells top-signoff checks; do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_BARS=--release || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
 	done; \
 	test $$failed -eq 0
 

@@ -318,15 +318,15 @@ figures in rows 1 and 2 are estimates on that layout.
        clock check at SS reads 104.4 ps of skew under OCV against the limit of 100 ps.
      - high
      - The gate is the SLVT ``ICGx8DC`` (about 25 ps), and the layout feeds each gate from the
-       tree net that puts its macro 20 ps ahead of the nearby flops, measured on the estimated
-       wires. The partition's clock model gives the macro pins with the flops.
+       tree net that clocks its macro with the nearby flops, measured on the estimated wires.
+       The partition's clock model gives the macro pins with the flops.
      - the partition's clock model and the flat clock check at SS, TT and FF of the release run
    * - 2
      - With the slower gate, hold at the macro inputs at FF falls from 22.0 to 2.3 ps, and 163
        of the 370 macro input pins fall under the flow's 10 ps hold margin.
      - high
-     - As row 1. The 20 ps lead also takes from the macro inputs' 50 ps hold, against their 75 ps
-       and more of setup slack.
+     - As row 1. A 20 ps clock lead on the macros was tried and dropped for the flat skew that it
+       costs (plan, Power).
      - the partition's hold at FF in its sign-off and in flat timing, and the hold buffer count
        by cause
    * - 3

@@ -647,17 +647,18 @@ by its clock arrival:
 
 - Each gate leaves ``bank_clk`` before the clock tree is built, is placed beside its macro's clock
   pin afterwards, and is fed from the net of the tree whose arrival plus the gate's delay comes
-  nearest to 20 ps ahead of the flops of the leaf nearest the macro. Up to seven nets within
+  nearest to the mean arrival at the flops of the leaf nearest the macro. Up to seven nets within
   60 um are tried on the estimated wires.
 - The gate cell is the SLVT ``ICGx8DC``. Driving the 25 fF macro pin, it takes about 25 ps at SS,
   about as long as a leaf buffer, where the ``ICGx2`` took about 78 ps with a 138 ps slew. Fed
   beside a leaf, the ``ICGx2`` put the macros 43 ps behind the flops, which read 104.4 ps of skew
   under OCV in the flat clock check at SS and cut the hold margin at the macro inputs at FF to
   2.3 ps.
-- The macros are clocked 20 ps ahead of their flops on purpose. Every macro input needs about
-  50 ps of hold at every corner in the macro's view, which release 1.1 met with 857 hold buffers a
-  partition, while the macro inputs keep 75 ps and more of setup slack at SS and the macro's read
-  paths gain. In the flat clock check the lead adds to the skew over every flop and SRAM clock pin.
+- The macros are clocked with their flops, within 2 ps at SS in trial 5 of run 19. Clocking them
+  20 ps ahead, against their inputs' 50 ps hold, was tried in trial 4. It saved 259 hold buffers
+  in the partition (1,811 against 2,070), but the top's estimate of the skew over every flop and
+  SRAM clock pin rose from 38.6 to 57.5 ps, which leaves too little of the 100 ps limit for the
+  skew under OCV.
 - The enable has over 200 ps of setup slack at the gate at SS, against the partition's worst path
   of about +20 ps (``ld_row`` into the load queue), so the gate's earlier clock costs nothing.
 
@@ -709,8 +710,9 @@ ends on:
      - 188
 
 Every scan-link hold buffer joins two flops on different clock leaves. The top already restitches
-each chain leaf by leaf after the tree, and the partition now does the same. The SRAM pins are
-answered by the macros' 20 ps clock lead. The partition's input ports carry a minimum input delay
+each chain leaf by leaf after the tree, and the partition now does the same. The SRAM pins keep
+their hold buffers, since a clock lead on the macros costs the flat skew (SRAM clock gates,
+above). The partition's input ports carry a minimum input delay
 of 0, and the spine's rising-edge launch plus its crossbar lies well above that, so a minimum
 budget from flat timing would remove most of the 745. That needs a second budget at each port
 and is not taken in release 1.2. The spine's 2,404 boundary hold buffers sit on ``rd_data`` and its

@@ -92,4 +92,4 @@ $(BANK_VIEWS)/smu_bank_clock.json: $(BANK)/final.def $(BANK_VIEWS)/smu_bank_view
 
 # SIGN-OFF
 bank-signoff: bank-final
-	$(SIGNOFF) run signoff/smu_bank.toml --out build/signoff/smu_bank -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/smu_bank.toml $(SIGNOFF_BARS) --out build/signoff/smu_bank -j $(NUM_CORES)

@@ -77,7 +77,10 @@ export SRAM_GATE_CLOCK_PIN = CLK
 export SRAM_GATE_MASTER = ICGx8DC_ASAP7_75t_SL
 # Tree buffers that may feed an SRAM gate lie within this many um of it.
 export SRAM_GATE_REACH  = 60
-export SRAM_CLOCK_LEAD  = 20
+# A lead on the SRAM clocks saves hold buffers on their inputs but widens the
+# flat skew over every flop and SRAM clock pin, so the SRAMs are clocked with
+# their flops.
+export SRAM_CLOCK_LEAD  = 0
 export SRAM_GATE_TRIES  = 6
 # The tree is built of strong SLVT buffers, which took the tree builder's estimate
 # of the insertion at the slow corner from about 380 ps (its own choice, LVT) to

@@ -101,9 +101,7 @@ estimate_parasitics -placement
 # after that leaf's flops and raises the partition's insertion. Each gate is moved
 # to the net of the tree, driven by a buffer within reach of its SRAM, whose arrival
 # plus the gate's own delay comes nearest to SRAM_CLOCK_LEAD ahead of the mean
-# arrival at the leaf's flops. The lead takes from the SRAM inputs' 50 ps hold,
-# which otherwise costs about two hold buffers on each of them, and their setup
-# slack pays for it.
+# arrival at the leaf's flops.
 proc clock_arrival {inst_name pin_name} {
   get_property [sta::find_pin "$inst_name/$pin_name"] arrival_max_rise
 }

@@ -101,4 +101,4 @@ top-routed-picture:
 
 # SIGN-OFF
 top-signoff: $(TOP_BUILD)/final.gds
-	$(SIGNOFF) run signoff/buchu_smu.toml --out build/signoff/buchu_smu -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/buchu_smu.toml $(SIGNOFF_BARS) --out build/signoff/buchu_smu -j $(NUM_CORES)
