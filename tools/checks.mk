@@ -32,3 +32,12 @@ sram_gate = $(SIM_EXE) sim $(2) tests/cases/smu_sram_gate_tb.sv -v $(ICG_MODEL) 
   status=$$?; grep -m 10 ERROR $(1)/sim.log; \
   grep -E "^[0-9]+ (cycles|reads|restarts)|FATAL|SRAM GATE" $(1)/sim.log; \
   test $$status -eq 0 && tail -1 $(1)/sim.log | grep -qx "SRAM GATE PASS"
+
+# POWER BREAKDOWN ACTIVITY
+# The workload run of the bench with a level's netlists in place of its RTL, and
+# the dump of that level's own nets beside it.
+# $(call power_simulate,folder,sources,defines)
+power_simulate = $(SIM_EXE) sim $(POWER)/cells.v model/fakeram_256x64.sv $(2) tests/cases/power_dump.sv \
+  -I tests/cases -v $(ICG_MODEL) --top buchu_smu_tb --top power_dump $(3) -nospecify --seed 1 \
+  --threads $(NUM_CORES) +test=workload +power_vcd=$(1)/run.vcd > $(1)/sim.log 2>&1; \
+  status=$$?; tail -1 $(1)/sim.log | grep -qx "BENCH PASS" && exit $$status; tail $(1)/sim.log; false
