@@ -7,7 +7,7 @@ CHECKS := build/checks
 CHECK_BANK ?= build/signoff/smu_bank
 CHECK_TOP ?= build/signoff/buchu_smu
 CHECK_DESIGN ?= design.json
-CHECK_STEPS := scan known area flat-timing flat-clock ir sram-gate
+CHECK_STEPS := scan known area flat-timing flat-clock ir sram-gate power
 
 # Sub-makes read the same files as this one.
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -170,3 +170,108 @@ buffer-causes:
 	  --lef $(BUFFER_BANK_LEF) $(if $(BUFFER_CELLS),--cells $(BUFFER_CELLS)) \
 	  --level smu_bank:$(BUFFER_BANK_DEF):$(BUFFER_BANK_NETLIST):4 \
 	  --level buchu_smu:$(BUFFER_TOP_DEF):$(BUFFER_TOP_NETLIST):1
+
+# POWER BREAKDOWN
+# Each level's power at TT by group, over the workload window, a stretch without
+# requests and the whole bench run, with the activity of the bench on the
+# signed-off netlists. The top counts each partition at the partition's own figures.
+POWER ?= build/power
+POWER_BANK_NETLIST ?= $(CHECK_BANK)/layout/final.v
+POWER_BANK_SPEF ?= $(CHECK_BANK)/parasitics/TT.spef
+POWER_BANK_DEF ?= build/smu_bank/final.def
+POWER_BANK_SIGNOFF ?= $(CHECK_BANK)/report.json
+POWER_BANK_VIEW ?= build/smu_bank/views/smu_bank_TT.lib
+POWER_TOP_NETLIST ?= $(CHECK_TOP)/layout/final.v
+POWER_TOP_SPEF ?= $(CHECK_TOP)/parasitics/TT.spef
+POWER_TOP_DEF ?= build/buchu_smu/final.def
+POWER_TOP_SIGNOFF ?= $(CHECK_TOP)/report.json
+
+# In the workload run the init walk ends at 244.1 ns, when the ready outputs
+# rise, and the first store is presented at 349.1 ns. Between them only the
+# write of EVICT_THRESH crosses the register port. The held signals are checked
+# over the window, so a bench that moves it fails here.
+POWER_QUIET ?= 245.0:349.0
+POWER_WINDOWS := workload:workload_start_ns:workload_end_ns quiet:$(POWER_QUIET) run:0:end
+
+# The macro's read data is timed from the clock edge, and the timer then takes
+# no activity for its nets from the dump. The run-time copy times it as an arc
+# from the clock instead, which leaves every power table as it is. That arc
+# would carry the clock onto the nets of a macro on the ungated clock, and the
+# report then fails on clock pins outside the tree. The partition sits on the
+# ungated clock, so its view loses those arcs instead.
+POWER_MACRO_LIB := $(POWER)/lib/fakeram_256x64.lib
+POWER_VIEW_LIB := $(POWER)/lib/smu_bank_TT.lib
+POWER_CELL_LIBS := $(foreach vt,LVT RVT SLVT, \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+
+.PHONY: power-breakdown power-libraries power-bank power-top
+
+power-breakdown: power-bank power-top
+
+power-libraries:
+	mkdir -p $(POWER)/lib
+	sed '/bus(rd_out)/,/cell_rise/s/timing_type : rising_edge;/timing_type : combinational;/' \
+	  $(KIT_LIB)/fakeram_256x64.lib > $(POWER_MACRO_LIB)
+	grep -q "timing_type : combinational;" $(POWER_MACRO_LIB)
+	yosys -q -p "$(foreach lib,$(POWER_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) \
+	  write_verilog -noattr $(POWER)/cells.v" > $(POWER)/cells.log 2>&1 || (tail $(POWER)/cells.log; false)
+
+power-bank: POWER_LEVEL := smu_bank
+power-bank: POWER_NETLIST := $(POWER_BANK_NETLIST)
+power-bank: POWER_SPEF := $(POWER_BANK_SPEF)
+power-bank: POWER_DEF := $(POWER_BANK_DEF)
+power-bank: POWER_SIGNOFF := $(POWER_BANK_SIGNOFF)
+power-bank: POWER_CLOCKS := clk
+power-bank: POWER_HELD := rst_n=1 cfg_clk_en=1 sts_walking=0 st_valid=0 ld_valid=0
+power-bank: POWER_LEVEL_LIBS := $(POWER_CELL_LIBS) $(POWER_MACRO_LIB)
+power-bank: POWER_PARTITION :=
+
+# The spine's clock gates take the wrapper that the partition's netlist no longer holds.
+power-bank: power-libraries
+	rm -rf $(POWER)/$(POWER_LEVEL) && mkdir -p $(POWER)/$(POWER_LEVEL)
+	$(call power_simulate,$(POWER)/$(POWER_LEVEL),rtl/smu_icg.sv $(POWER_NETLIST) \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("designs/smu_bank.json"))["bench"]["files"]))'),)
+	$(power_steps)
+
+power-top: POWER_LEVEL := buchu_smu
+power-top: POWER_NETLIST := $(POWER_TOP_NETLIST)
+power-top: POWER_SPEF := $(POWER_TOP_SPEF)
+power-top: POWER_DEF := $(POWER_TOP_DEF)
+power-top: POWER_SIGNOFF := $(POWER_TOP_SIGNOFF)
+power-top: POWER_CLOCKS := clk reg_clk
+power-top: POWER_HELD := rst_n=1 reg_rst_n=1 lsu_st_ready=1 lsu_st_valid=0 lsu_ld_valid=0
+power-top: POWER_LEVEL_LIBS := $(POWER_CELL_LIBS) $(POWER_VIEW_LIB)
+power-top: POWER_PARTITION := --partition $(POWER)/smu_bank/power.json
+
+power-top: power-libraries
+	test -f $(POWER)/smu_bank/power.json || (echo "FAIL: no partition breakdown, run power-bank first"; false)
+	python3 scripts/power_breakdown.py view $(POWER_BANK_VIEW) $(POWER_VIEW_LIB)
+	rm -rf $(POWER)/$(POWER_LEVEL) && mkdir -p $(POWER)/$(POWER_LEVEL)
+	$(call power_simulate,$(POWER)/$(POWER_LEVEL),$(POWER_NETLIST) $(POWER_BANK_NETLIST) \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'),+define+POWER_TOP_LEVEL)
+	$(power_steps)
+
+define power_steps
+python3 scripts/power_breakdown.py activity --netlist $(POWER_NETLIST) --top $(POWER_LEVEL) \
+  $(foreach clock,$(POWER_CLOCKS),--clock $(clock)) --vcd $(POWER)/$(POWER_LEVEL)/run.vcd \
+  --log $(POWER)/$(POWER_LEVEL)/sim.log $(foreach window,$(POWER_WINDOWS),--window $(window)) \
+  --quiet-window quiet $(foreach held,$(POWER_HELD),--hold $(held)) --out $(POWER)/$(POWER_LEVEL)
+POWER_LIBS="$(POWER_LEVEL_LIBS)" POWER_NETLISTS=$(POWER_NETLIST) POWER_TOP=$(POWER_LEVEL) \
+  POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/$(POWER_LEVEL)_func.sdc POWER_OUT=$(POWER)/$(POWER_LEVEL) \
+  POWER_MACRO=fakeram_256x64 POWER_WINDOWS="$(foreach window,$(POWER_WINDOWS),$(firstword $(subst :, ,$(window))))" \
+  sta -no_splash -no_init -threads $(NUM_CORES) -exit scripts/power_breakdown.tcl > $(POWER)/$(POWER_LEVEL)/timer.log 2>&1 \
+  || (grep -v "Warning 1212" $(POWER)/$(POWER_LEVEL)/timer.log | tail; false)
+grep -E "^(window|Found)" $(POWER)/$(POWER_LEVEL)/timer.log
+python3 scripts/power_breakdown.py report --netlist $(POWER_NETLIST) --top $(POWER_LEVEL) \
+  $(foreach clock,$(POWER_CLOCKS),--clock $(clock)) --def $(POWER_DEF) --config signoff/smu_bank.toml \
+  --signoff $(POWER_SIGNOFF) --normal-window workload --run-window run --out $(POWER)/$(POWER_LEVEL) $(POWER_PARTITION)
+endef
+
+# The breakdown of both levels as one of the checks
+.PHONY: check-power
+
+check-power: power-breakdown
