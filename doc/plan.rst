@@ -566,48 +566,76 @@ Release 1.1
 ~~~~~~~~~~~
 
 Release 1.1 (run 18) gives 30.3 mW for a partition and 139.1 mW for the slice, of which the spine
-takes 17.9 mW. The table splits the sign-off's per-instance power of run 18 (the whole
-``workload`` run of 2,908.7 ns) by class. The project's own breakdown of the same databases, for
-the workload window alone and for a stretch without traffic, is in the run record of release 1.2.
+takes 17.9 mW, over the whole ``workload`` run of 2,908.7 ns. The project's power breakdown
+(``make power-breakdown``) splits run 18's signed-off databases by group, for the workload window
+that the bench reports (531.5 to 2,349.5 ns) and for a stretch without requests (245 to 349 ns of
+the same run: both resets over, the init walk done, the banks enabled, no store or load). Over the
+whole run its totals lie within 0.3% of the sign-off's (30.23 and 138.79 mW), because its activity
+comes from a four-state simulation and the sign-off's from a two-state one.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - partition (mW)
-     - spine (mW)
-   * - SRAM macros, clock pin (5 macros)
-     - 14.86
+   * - group (mW)
+     - partition, workload
+     - partition, no traffic
+     - spine, workload
+     - spine, no traffic
+   * - SRAM clock pins (5 macros)
+     - 14.80
+     - 14.74
      - none
-   * - SRAM macros, other pins and leakage
-     - 0.72
      - none
-   * - SRAM macros, fixed charge (5 x 1.5 mW)
+   * - SRAM other pins and leakage
+     - 0.81
+     - 0.64
+     - none
+     - none
+   * - SRAM fixed charge (5 x 1.5 mW)
+     - 7.50
      - 7.50
      - none
+     - none
    * - registers
-     - 3.65
-     - 5.54
+     - 3.83
+     - 2.71
+     - 6.73
+     - 2.14
    * - clock buffers and clock gates
-     - 1.90
-     - 2.08
+     - 1.94
+     - 1.77
+     - 2.97
+     - 1.87
    * - combinational logic
-     - 0.83
-     - 4.19
+     - 1.11
+     - 0.01
+     - 4.86
+     - 0.02
    * - hold buffers
-     - 0.31
-     - 0.59
-   * - repair buffers and rebuilt gates
-     - 0.56
-     - 5.46
+     - 0.43
+     - 0.00
+     - 0.78
+     - 0.00
+   * - timing repair, port and scan buffers
+     - 0.78
+     - 0.01
+     - 7.71
+     - 0.02
    * - total
-     - 30.32
-     - 17.85
+     - 31.20
+     - 27.38
+     - 23.05
+     - 4.04
+
+With no traffic the slice still draws 113.6 mW, of which the macros' clocks take 59.0 mW. Clock
+gates in front of 46.5% of the partition's flops and 80.0% of the spine's close in the workload,
+and none in front of an SRAM clock pin.
 
 The macro's view charges 1.345 pJ on every clock edge, whatever ``ce_in`` does, and ``bank_clk``
 is the only gate in front of the macros. Each macro is therefore charged about 2.97 mW for its clock
-alone, 14.9 mW of the partition's 30.3 mW. In the same run the data macros' ``ce_in`` is high in
-43.7% of the cycles and the mask macro's in 60.8%, since a bank takes one sector every fourth
+alone, 14.8 mW of the partition's 31.2 mW in the workload window and nearly as much with no traffic.
+Over the whole run the data macros' ``ce_in`` is high in 43.7% of the cycles and the mask macro's in
+60.8%, since a bank takes one sector every fourth
 cycle, each RMW reads and writes all five macros, loads and evictions read them, and an eviction
 writes the mask macro alone. The registers come next, and the largest share of them is the merge
 queue's input buffer (1,024 enable flops, 1.29 mW) and the outbound buffer (608 flops, 0.83 mW),
@@ -727,6 +755,13 @@ estimate above we set our own goals in the sign-off configurations at 23.5 mW fo
 112.0 mW for the slice. Four partitions at their goal and the spine at release 1.1's 17.9 mW come
 to 111.9 mW, so the spine is held to its release 1.1 figure. For the hold buffers we keep the
 release 1.1 share of 6.0% of cell area over the slice as a ceiling.
+
+With no traffic the gates close, so the partition should lose about 14.7 mW there and come to
+about 12.7 mW, and the slice to about 4 x 12.7 + 4.0 = 54.8 mW (estimates). We take 15.0 mW and
+65.0 mW as our targets with no traffic, and every one of the 20 SRAM clock pins behind a gate that
+closes in the workload, with the flops' coverage at least release 1.1's. The sign-off measures
+power on the workload alone, so these three are read from the power breakdown of the release run
+and are not goals of the configurations.
 
 Test
 ----
