@@ -4,9 +4,10 @@
 # GATE-LEVEL SCAN SHIFT
 # The cells come from their Liberty functions, whose flops assign at the
 # nonblocking step, so a clock tree of zero-delay buffers cannot race the data.
-# The kit's model gives the clock gate, which the Liberty functions leave out.
+# The kit's model gives the RVT clock gate, which the Liberty functions leave out,
+# and model/clock_gate_cells.sv the SLVT one, which the kit has no model of.
 # $(call scan_shift,folder,defines,netlists)
-scan_shift = $(SIM_EXE) sim tests/cases/scan_shift_tb.sv $(CHECKS)/cells.v model/fakeram_256x64.sv $(3) \
+scan_shift = $(SIM_EXE) sim tests/cases/scan_shift_tb.sv $(CHECKS)/cells.v model/fakeram_256x64.sv model/clock_gate_cells.sv $(3) \
   -v $(ICG_MODEL) --top scan_shift_tb $(2) -nospecify --seed 1 --threads $(NUM_CORES) \
   > $(1)/sim.log 2>&1 || (tail $(1)/sim.log; false)
 
@@ -37,7 +38,7 @@ sram_gate = $(SIM_EXE) sim $(2) tests/cases/smu_sram_gate_tb.sv -v $(ICG_MODEL) 
 # The workload run of the bench with a level's netlists in place of its RTL, and
 # the dump of that level's own nets beside it.
 # $(call power_simulate,folder,sources,defines)
-power_simulate = $(SIM_EXE) sim $(POWER)/cells.v model/fakeram_256x64.sv $(2) tests/cases/power_dump.sv \
+power_simulate = $(SIM_EXE) sim $(POWER)/cells.v model/fakeram_256x64.sv model/clock_gate_cells.sv $(2) tests/cases/power_dump.sv \
   -I tests/cases -v $(ICG_MODEL) --top buchu_smu_tb --top power_dump $(3) -nospecify --seed 1 \
   --threads $(NUM_CORES) +test=workload +power_vcd=$(1)/run.vcd > $(1)/sim.log 2>&1; \
   status=$$?; tail -1 $(1)/sim.log | grep -qx "BENCH PASS" && exit $$status; tail $(1)/sim.log; false
