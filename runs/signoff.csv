@@ -8,50 +8,31 @@ buchu_smu,bench_workload_start_ns,531.5
 buchu_smu,cell_area_um2,7036.96
 buchu_smu,core_area_um2,90183.1
 buchu_smu,die_area_um2,90890.6
-buchu_smu,excepted_endpoints,914
+buchu_smu,excepted_endpoints,926
 buchu_smu,exceptions,16
-buchu_smu,hold_slack_ns,0.013751
+buchu_smu,hold_slack_ns,0.012503
 buchu_smu,max_delays_ns,0.909
 buchu_smu,period_ns,0.909
-buchu_smu,power_mw,139.138
-buchu_smu,setup_slack_ns,0.051234
-buchu_smu,synth_cells,29145
-buchu_smu,timed_endpoints,47283
-buchu_smu,wire_length_um,942511
-buchu_smu-eco,bench_cycles,3200
-buchu_smu-eco,bench_diverted_latency_peak,0
-buchu_smu-eco,bench_l2_outstanding_peak,8
-buchu_smu-eco,bench_stores_per_cycle,1
-buchu_smu-eco,bench_workload_end_ns,2349.5
-buchu_smu-eco,bench_workload_start_ns,531.5
-buchu_smu-eco,cell_area_um2,7038.48
-buchu_smu-eco,core_area_um2,90183.1
-buchu_smu-eco,die_area_um2,90890.6
-buchu_smu-eco,excepted_endpoints,926
-buchu_smu-eco,exceptions,16
-buchu_smu-eco,hold_slack_ns,0.013751
-buchu_smu-eco,max_delays_ns,0.909
-buchu_smu-eco,period_ns,0.909
-buchu_smu-eco,power_mw,139.142
-buchu_smu-eco,setup_slack_ns,0.051234
-buchu_smu-eco,synth_cells,29098
-buchu_smu-eco,timed_endpoints,47291
-buchu_smu-eco,wire_length_um,942753
+buchu_smu,power_mw,107.459
+buchu_smu,setup_slack_ns,0.051763
+buchu_smu,synth_cells,29098
+buchu_smu,timed_endpoints,47291
+buchu_smu,wire_length_um,948690
 smu_bank,bench_cycles,3200
 smu_bank,bench_diverted_latency_peak,0
 smu_bank,bench_l2_outstanding_peak,8
 smu_bank,bench_stores_per_cycle,1
 smu_bank,bench_workload_end_ns,2349.5
 smu_bank,bench_workload_start_ns,531.5
-smu_bank,cell_area_um2,3169.12
+smu_bank,cell_area_um2,3146.74
 smu_bank,core_area_um2,8503.06
 smu_bank,die_area_um2,12829.1
 smu_bank,excepted_endpoints,0
 smu_bank,exceptions,2
-smu_bank,hold_slack_ns,0.006515
+smu_bank,hold_slack_ns,0.012249
 smu_bank,period_ns,0.909
-smu_bank,power_mw,30.322
-smu_bank,setup_slack_ns,0.02753
-smu_bank,synth_cells,17185
-smu_bank,timed_endpoints,19405
-smu_bank,wire_length_um,112684
+smu_bank,power_mw,22.4154
+smu_bank,setup_slack_ns,0.018067
+smu_bank,synth_cells,17173
+smu_bank,timed_endpoints,19415
+smu_bank,wire_length_um,116853
