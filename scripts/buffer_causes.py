@@ -13,6 +13,7 @@ from cell_classes import Stop
 SORTED_ROWS = ["hold buffers", "timing repair buffers", "timing repair logic"]
 CAUSES = [
     "input port first cells",
+    "output port last cells",
     "scan links",
     "SRAM pins",
     "flop to flop",
@@ -417,7 +418,8 @@ def sort_cell(level, instance, top):
         checks += [("partition boundary", ["partition output", "partition scan_out"], direct_starts, near_starts,
                     "from partition"),
                    ("partition boundary", ["partition input", "partition scan_in", "partition clock"], direct_ends,
-                    near_ends, "to partition")]
+                    near_ends, "to partition"),
+                   ("output port last cells", ["output port"], direct_ends, {}, "to output port")]
     else:
         checks += [("partition boundary", ["output port", "scan_out port"], direct_ends, near_ends, "to output port"),
                    ("partition boundary", ["input port", "scan_in port"], {}, near_starts, "from input port")]
