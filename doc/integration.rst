@@ -9,8 +9,7 @@ structure in the Buchu-SMU implementation plan. These notes cover what the chip 
 must provide and what the hand-off holds.
 
 Every figure that a new layout can change is kept in the table under Measured figures, with the
-run that gave it. The figures are those of run 15, the closing run of both levels, which run 16
-(release 1.0) repeated from a clean clone with the same final layouts.
+run that gave it. The figures are those of run 20, the release run of release 1.2.
 
 Outline and pins
 ----------------
@@ -115,11 +114,11 @@ two forms:
   difference between the late and early arrival at the last pin that their clock paths share. It
   is the largest over every pair of sinks.
 
-In run 16 the worst pair under OCV shares the trunk up to the root buffer (``clock_trunk8``) at SS
-and FF, and the clock gates' branch buffer (``clock_gates_1``) at TT. The earliest sinks are flops
-behind the response queue and ingress clock gates, which hang from that branch. The plan's targets
-are 600 ps for insertion and 100 ps for skew, and the insertion and both forms of skew are met at
-every corner.
+In run 20 the worst pair under OCV shares the trunk up to the root buffer (``clock_trunk8``) at
+every corner. The earliest sinks are flops behind the response queue and ingress clock gates, and
+the latest at SS and TT a register of the load response. The plan's targets are 600 ps for
+insertion and 100 ps for skew. Both forms of skew are met at every corner, and the insertion at TT
+and FF, while at SS it reads 600.8 ps.
 
 The port budgets below are counted from the mean clock arrival at the slice's own registers. The
 chip's clock tree must therefore clock the LSU and L2 registers that face the slice at that
@@ -290,10 +289,14 @@ Power
 
 Power is measured on the testbench's workload (one single-sector store per cycle spread over the
 four banks, threshold 0, every L2 credit back 8 edges after its write) at 909 ps, at the typical
-corner. The partition counts each of its five SRAMs at 1.5 mW, and the top counts every partition
-copy at the partition's own figure. Both figures are therefore estimates, and they are given under
-Measured figures. Power at the slow and fast corners and its split by supply pin are not yet
-measured.
+corner. The partition counts each of its five SRAMs at 1.5 mW on top of the macro's view, and the
+top counts every partition copy at the partition's own figure. Both figures are therefore
+estimates, and they are given under Measured figures.
+
+Each SRAM macro is clocked through a clock gate of its own, which passes the clock only in cycles
+that read or write the macro, so the slice's power follows its traffic. With no requests it is
+about half of what it is at the workload. Power at the slow and fast corners and its split by
+supply pin are not measured.
 
 Estimates
 ---------
@@ -355,10 +358,6 @@ rebuilt, and the target fails when a view is missing or older than its level's r
    * - ``flat/timing_func_SS.rpt``, ``_func_FF.rpt``, ``_shift_SS.rpt``, ``_shift_FF.rpt``
      - flat timing across both levels: setup at SS and hold at SS and FF, the worst paths of each,
        and each partition port group's leg against its budget
-   * - ``eco/buchu_smu.gds``, ``.v``, ``_kit_rc.spef``, ``_func.sdc``, ``_shift.sdc``
-     - the top of release 1.1, after the ECO, with the same partition views as above
-   * - ``eco/flat/``
-     - the flat netlist, clock and timing reports of release 1.1, as in ``flat/``
 
 The SRAM views (abstract, timing view and simulation model) belong to the ASAP7 platform and are
 not copied. The hand-off holds no abstract or timing view of the top.
@@ -375,11 +374,11 @@ needs RC corners must extract the blocks again with its own rules.
 Measured figures
 ----------------
 
-The figures come from run 15: the sign-off command's recorded runs of both levels and the
-project's own checks (``make checks``) on the same layouts. Run 16, which built release 1.0 and
-its hand-off, gave the same final layouts and the same figures. A figure that rests on the SRAM model
-is an estimate, as given under Estimates. Every timing figure rests on the kit's one RC set, as
-given under Hand-off.
+The figures come from run 20: the sign-off command's release runs of both levels and the project's
+own checks (``make checks``) on the same layouts. A figure that rests on the SRAM model is an
+estimate, as given under Estimates. Every timing figure rests on the kit's one RC set, as given
+under Hand-off. Two figures miss the specification by a little, and release 1.2 is not signed off
+until they are closed.
 
 .. list-table::
    :header-rows: 1
@@ -392,41 +391,45 @@ given under Hand-off.
      - 90,890.6 um2, 12,829.1 um2
      - sign-off
    * - clock insertion from the ``clk`` pin, latest sink
-     - 543.4 ps SS, 418.8 ps TT, 355.6 ps FF (limit 600 ps)
+     - 600.8 ps SS (over the limit of 600 ps), 457.1 ps TT, 388.7 ps FF
      - ``make check-flat-clock``
    * - clock skew over every flop and SRAM clock pin, late-arrival spread
-     - 29.1 ps SS, 29.6 ps TT, 35.9 ps FF (limit 100 ps)
+     - 43.9 ps SS, 38.7 ps TT, 44.5 ps FF (limit 100 ps)
      - ``make check-flat-clock``
    * - clock skew over every pair of flop and SRAM clock pins, under OCV
-     - 72.8 ps SS, 57.4 ps TT, 59.6 ps FF (limit 100 ps)
-     - run 16, flat clock check
-   * - partition's insertion from its ``clk`` port, mean over its sinks, no derate
-     - 244.5 ps SS, 188.8 ps TT, 159.0 ps FF
+     - 91.4 ps SS, 71.6 ps TT, 70.2 ps FF (limit 100 ps)
+     - ``make check-flat-clock``
+   * - partition's insertion from its ``clk`` port, mean over its flops, no derate
+     - 279.5 ps SS, 215.5 ps TT, 182.1 ps FF; its SRAM clock pins 282.4, 219.1 and 186.1 ps
      - partition clock model
    * - mean clock arrival at each partition's registers from the ``clk`` pin, flat, with derates
-     - 487.2 to 489.0 ps SS, 321.5 to 323.4 ps FF
+     - 531.7 to 534.1 ps SS
      - ``make check-flat-timing``
    * - setup slack at SS and hold slack at FF, top alone with the port budgets
-     - +51.2 ps, +13.8 ps
+     - +51.8 ps, +12.5 ps
+     - sign-off
+   * - setup slack at SS and hold slack at FF, partition alone
+     - +18.1 ps, +12.2 ps
      - sign-off
    * - flat timing across both levels, ``func`` and ``shift``
-     - setup +51.2 ps SS, hold +19.9 ps SS and +10.2 ps FF
+     - setup +49.9 ps SS, hold +27.7 ps SS and +12.2 ps FF; ``u_bank3``'s ``st_credit`` leg
+       422.4 ps against its 420 ps budget
      - ``make check-flat-timing``
    * - static drop, partition
-     - 0.38% VDD, 0.35% VSS (limit 1.0%)
-     - sign-off
+     - 0.31% VDD, 0.34% VSS (limit 1.0%)
+     - ``make check-ir``
    * - static drop, top
-     - 0.72% VDD, 0.66% VSS (limit 2.0%)
-     - sign-off
+     - 0.66% VDD, 0.57% VSS (limit 2.0%)
+     - ``make check-ir``
    * - static drop, both levels
-     - 1.10% VDD, 1.01% VSS (limit 3%)
+     - 0.98% VDD, 0.90% VSS (limit 3%)
      - ``make check-ir``
    * - power at TT on the workload, partition and slice
-     - 30.3 mW, 139.1 mW (estimates); sign-off gives 23.1 mW of the first as macro power, and the
-       four partitions are 121.3 mW of the second
-     - sign-off
-   * - longest scan chain, partition and spine
-     - 451, 447 flops
+     - 22.4 mW, 107.5 mW over the whole run (estimates); 25.5 mW and 125.0 mW in the workload
+       window, 12.6 mW and 54.6 mW with no traffic
+     - sign-off; ``make power-breakdown``
+   * - longest scan chain
+     - 451 flops, 65 chains
      - ``make check-scan``
    * - stores per cycle on the workload, peak L2 writes outstanding
      - 1.0, 8
@@ -434,54 +437,22 @@ given under Hand-off.
 
 The insertion and skew of ``reg_clk`` and power at the slow and fast corners are not measured.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 changes one register field. ``STATUS[3]``, which reads 0 in release 1.0, is a sticky
-flush done flag, set at the edge at which a flush ends and cleared by writing 1 to it, as the
-interface specification gives it (Flush, and Requests that meet). Nothing else at the ports
-changes, and the pins, outline, placement of every released cell and the partition views are
-release 1.0's.
+Release 1.2 is the current release. Its function is release 1.1's, and every figure above is
+release 1.2's. Against release 1.1 the ports, outline, pins and budgets are unchanged. Inside
+each partition every SRAM macro is clocked through a clock gate of its own, so the partition's
+layout, views and clock model are new, and so is the top's layout, which is balanced against
+that model.
 
-The change was made as a functional ECO on release 1.0's routed top. The register unit holds the
-flag and one more register, which sees the end of a flush one cycle after ``FLUSH[0]`` falls, and
-the read value adds that cycle, so no flush logic leaves the hub. Both registers are scan flops in
-the register port's fence, on the clock leaf of their neighbours and in the ``clk`` chain behind
-``u_resp.lsu_ldr_data[241]``, and the new logic sits in the fill just above that fence. An
-integrator who takes release 1.1 uses the views in ``eco/`` of the hand-off with the partition's
-views, which are unchanged.
+- Release 1.0 is commit feb67c7.
+- Release 1.1 is commit f043a32. It is release 1.0 with a functional ECO on the routed top that
+  makes ``STATUS[3]`` a sticky flush done flag (interface specification, Flush). Its figures come
+  from run 18.
+- Release 1.2 is built from commit 55600e3, and its figures come from run 20. It is not signed off
+  until the two misses under Measured figures are closed.
 
-Release 1.1 is commit f043a32, and its figures come from run 18, one ``make signoff`` of a clean
-clone at that commit followed by ``make handoff`` (run record "Release 1.1: the flush done ECO").
-Every figure of release 1.0 above holds for release 1.1 as well, except those below, which run 18
-measured on the patched top.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 40 20
-
-   * - figure
-     - value
-     - source
-   * - cells added, removed, moved and resized by the ECO, nets rerouted
-     - 12, 2, 0 and 0, 41
-     - sign-off, run 18
-   * - setup slack at SS and hold slack at SS and FF, top alone with the port budgets
-     - +51.2 ps, +22.9 ps and +13.8 ps
-     - sign-off, run 18
-   * - flat timing across both levels, ``func`` and ``shift``
-     - setup +51.2 ps SS, hold +19.0 ps SS and +10.2 ps FF
-     - ``make eco-checks``, run 18
-   * - clock insertion and skew under OCV at SS
-     - 543.4 ps and 72.8 ps
-     - ``make eco-checks``, run 18
-   * - static drop, top and both levels
-     - 0.72% VDD and 0.66% VSS; 1.10% VDD and 1.01% VSS
-     - sign-off and ``make eco-checks``, run 18
-   * - placed cells, slice
-     - 127,792 and 20 SRAMs
-     - ``make eco-checks`` (area), run 18
-   * - power at TT on the workload, slice
-     - 139.1 mW (estimate)
-     - sign-off, run 18
-
+``make signoff`` at commit f043a32 rebuilds releases 1.0 and 1.1, from a clone with no lock folder
+beside it. An integrator who took release 1.1 replaces the partition's views, the top and the flat
+reports with release 1.2's, and keeps every pin and budget.

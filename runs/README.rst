@@ -210,3 +210,23 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 0
      - 21,265 partition, 42,722 spine; ECO +12 and -2
      - release 1.1; same final DEFs and figures as run 17
+   * - 19
+     - ``smu_bank`` with SRAM clock gates, five trial layouts to GDS; trials 4 and 5 through the top
+     - GDS, views and clock model; trial 5 signed off with ``--record``
+     - +18.1 partition (trial 5, sign-off), +48.6 top (trial 5, flow)
+     - 0
+     - +12.2 partition (trial 5, sign-off)
+     - 0
+     - 0
+     - 20,970 partition (trial 5)
+     - release 1.2 (trials)
+   * - 20
+     - both levels, one uninterrupted ``make signoff`` of a clean clone at 55600e3
+     - GDS, both sign-offs at the release bars, checks 6 of 8, hand-off
+     - +18.1 partition, +51.8 top (sign-off), +49.9 flat
+     - 0
+     - +12.2 partition, +12.5 top (sign-off), +12.2 flat (FF)
+     - 0
+     - 0
+     - 20,970 partition, 42,963 spine
+     - release 1.2
