@@ -177,6 +177,97 @@ Before and after
      - 29.1 and 72.8 ps
      - 43.9 and 91.4 ps
 
+Power by group at TT (mW, from ``make power-breakdown``; the partition's SRAM rows include the
+sign-off's fixed 1.5 mW a macro only in the total):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - partition 1.1, workload
+     - partition 1.2, workload
+     - partition 1.1, no traffic
+     - partition 1.2, no traffic
+   * - SRAM clock pins
+     - 14.80
+     - 9.17
+     - 14.74
+     - 0.00
+   * - SRAM other pins and leakage
+     - 0.81
+     - 0.77
+     - 0.64
+     - 0.64
+   * - clock network
+     - 1.94
+     - 1.98
+     - 1.77
+     - 1.75
+   * - registers
+     - 3.83
+     - 3.80
+     - 2.71
+     - 2.71
+   * - combinational logic
+     - 1.11
+     - 1.10
+     - 0.01
+     - 0.00
+   * - hold buffers
+     - 0.43
+     - 0.44
+     - 0.00
+     - 0.00
+   * - timing repair, port and scan buffers
+     - 0.78
+     - 0.76
+     - 0.01
+     - 0.01
+   * - total with the fixed charge
+     - 31.20
+     - 25.52
+     - 27.38
+     - 12.61
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spine 1.1, workload
+     - spine 1.2, workload
+     - spine 1.1, no traffic
+     - spine 1.2, no traffic
+   * - clock network
+     - 2.97
+     - 3.06
+     - 1.87
+     - 1.95
+   * - registers
+     - 6.73
+     - 6.70
+     - 2.14
+     - 2.14
+   * - combinational logic
+     - 4.86
+     - 4.77
+     - 0.02
+     - 0.02
+   * - hold buffers
+     - 0.78
+     - 0.95
+     - 0.00
+     - 0.00
+   * - timing repair, port and scan buffers
+     - 7.71
+     - 7.46
+     - 0.02
+     - 0.03
+   * - spine total
+     - 23.05
+     - 22.95
+     - 4.04
+     - 4.14
+
 What stays open
 ---------------
 
