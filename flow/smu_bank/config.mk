@@ -75,6 +75,7 @@ export BANK_SDC         = $(SDC_FILE)
 export SRAM_CLOCK_PIN   = clk
 export SRAM_GATE_CLOCK_PIN = CLK
 export SRAM_GATE_MASTER = ICGx8DC_ASAP7_75t_SL
+export CLOCK_GATE_MASTER = ICGx8DC_ASAP7_75t_SL
 # Tree buffers that may feed an SRAM gate lie within this many um of it.
 export SRAM_GATE_REACH  = 60
 # A lead on the SRAM clocks saves hold buffers on their inputs but widens the
