@@ -34,6 +34,15 @@ sram_gate = $(SIM_EXE) sim $(2) tests/cases/smu_sram_gate_tb.sv -v $(ICG_MODEL) 
   grep -E "^[0-9]+ (cycles|reads|restarts)|FATAL|SRAM GATE" $(1)/sim.log; \
   test $$status -eq 0 && tail -1 $(1)/sim.log | grep -qx "SRAM GATE PASS"
 
+# LOAD QUEUE ORDER UNIT RUN
+# A run passes on a clean exit with its verdict as the last line of the log.
+# $(call ldq_order,folder,sources,seed)
+ldq_order = $(SIM_EXE) sim $(2) tests/cases/smu_ldq_order_tb.sv \
+  --top smu_ldq_order_tb --seed $(3) --threads 1 > $(1)/sim.log 2>&1; \
+  status=$$?; grep -m 10 ERROR $(1)/sim.log; \
+  grep -E "^[0-9]+ (cycles|releases)|^(closes|entries|held)|LDQ ORDER" $(1)/sim.log; \
+  test $$status -eq 0 && tail -1 $(1)/sim.log | grep -qx "LDQ ORDER PASS"
+
 # POWER BREAKDOWN ACTIVITY
 # The workload run of the bench with a level's netlists in place of its RTL, and
 # the dump of that level's own nets beside it.
