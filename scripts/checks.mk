@@ -151,6 +151,17 @@ check-sram-gate:
 	mkdir -p $(CHECKS)/sram_gate
 	$(call sram_gate,$(CHECKS)/sram_gate,$(SRAM_GATE_RTL) rtl/smu_icg.sv model/fakeram_256x64.sv)
 
+# LOAD QUEUE ORDER
+# LDQ_ORDER_RTL takes another copy of the load queue in place of the design's.
+LDQ_ORDER_RTL ?= rtl/smu_ldq.sv
+LDQ_ORDER_SEED ?= 1
+
+.PHONY: check-ldq-order
+
+check-ldq-order:
+	mkdir -p $(CHECKS)/ldq_order
+	$(call ldq_order,$(CHECKS)/ldq_order,$(LDQ_ORDER_RTL),$(LDQ_ORDER_SEED))
+
 # BUFFER CAUSES
 # Hold buffers and timing repair cells of both levels, sorted by the pins that
 # their chains end on. Any level's databases can be given on the command line.
