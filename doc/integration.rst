@@ -9,7 +9,7 @@ structure in the Buchu-SMU implementation plan. These notes cover what the chip 
 must provide and what the hand-off holds.
 
 Every figure that a new layout can change is kept in the table under Measured figures, with the
-run that gave it. The figures are those of run 20, the release run of release 1.2.
+run that gave it. The figures are those of run 21, the release run of release 1.2.
 
 Outline and pins
 ----------------
@@ -114,11 +114,10 @@ two forms:
   difference between the late and early arrival at the last pin that their clock paths share. It
   is the largest over every pair of sinks.
 
-In run 20 the worst pair under OCV shares the trunk up to the root buffer (``clock_trunk8``) at
-every corner. The earliest sinks are flops behind the response queue and ingress clock gates, and
-the latest at SS and TT a register of the load response. The plan's targets are 600 ps for
-insertion and 100 ps for skew. Both forms of skew are met at every corner, and the insertion at TT
-and FF, while at SS it reads 600.8 ps.
+In run 21 the worst pair under OCV shares the clock up to the tap of the spine's clock gates
+(``clock_gates_1``) at every corner. Both its sinks are registers of the response queues, the
+earliest behind a queue entry's gate and the latest behind a landing buffer's gate. The plan's
+targets are 600 ps for insertion and 100 ps for skew, and both are met at every corner.
 
 The port budgets below are counted from the mean clock arrival at the slice's own registers. The
 chip's clock tree must therefore clock the LSU and L2 registers that face the slice at that
@@ -374,11 +373,10 @@ needs RC corners must extract the blocks again with its own rules.
 Measured figures
 ----------------
 
-The figures come from run 20: the sign-off command's release runs of both levels and the project's
+The figures come from run 21: the sign-off command's release runs of both levels and the project's
 own checks (``make checks``) on the same layouts. A figure that rests on the SRAM model is an
 estimate, as given under Estimates. Every timing figure rests on the kit's one RC set, as given
-under Hand-off. Two figures miss the specification by a little, and release 1.2 is not signed off
-until they are closed.
+under Hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -391,42 +389,41 @@ until they are closed.
      - 90,890.6 um2, 12,829.1 um2
      - sign-off
    * - clock insertion from the ``clk`` pin, latest sink
-     - 600.8 ps SS (over the limit of 600 ps), 457.1 ps TT, 388.7 ps FF
+     - 513.0 ps SS, 397.2 ps TT, 337.3 ps FF (limit 600 ps)
      - ``make check-flat-clock``
    * - clock skew over every flop and SRAM clock pin, late-arrival spread
-     - 43.9 ps SS, 38.7 ps TT, 44.5 ps FF (limit 100 ps)
+     - 37.2 ps SS, 34.9 ps TT, 34.5 ps FF (limit 100 ps)
      - ``make check-flat-clock``
    * - clock skew over every pair of flop and SRAM clock pins, under OCV
-     - 91.4 ps SS, 71.6 ps TT, 70.2 ps FF (limit 100 ps)
+     - 71.6 ps SS, 59.2 ps TT, 53.5 ps FF (limit 100 ps)
      - ``make check-flat-clock``
    * - partition's insertion from its ``clk`` port, mean over its flops, no derate
-     - 279.5 ps SS, 215.5 ps TT, 182.1 ps FF; its SRAM clock pins 282.4, 219.1 and 186.1 ps
+     - 165.0 ps SS, 131.6 ps TT, 114.5 ps FF; its SRAM clock pins 168.8, 134.1 and 116.5 ps
      - partition clock model
    * - mean clock arrival at each partition's registers from the ``clk`` pin, flat, with derates
-     - 531.7 to 534.1 ps SS
+     - 460.5 to 462.8 ps SS
      - ``make check-flat-timing``
    * - setup slack at SS and hold slack at FF, top alone with the port budgets
-     - +51.8 ps, +12.5 ps
+     - +47.1 ps, +12.7 ps
      - sign-off
    * - setup slack at SS and hold slack at FF, partition alone
-     - +18.1 ps, +12.2 ps
+     - +31.1 ps, +12.6 ps
      - sign-off
    * - flat timing across both levels, ``func`` and ``shift``
-     - setup +49.9 ps SS, hold +27.7 ps SS and +12.2 ps FF; ``u_bank3``'s ``st_credit`` leg
-       422.4 ps against its 420 ps budget
+     - setup +44.5 ps SS, hold +31.3 ps SS and +12.6 ps FF; every port leg within its budget
      - ``make check-flat-timing``
    * - static drop, partition
-     - 0.31% VDD, 0.34% VSS (limit 1.0%)
+     - 0.29% VDD, 0.31% VSS (limit 1.0%)
      - ``make check-ir``
    * - static drop, top
-     - 0.66% VDD, 0.57% VSS (limit 2.0%)
+     - 0.64% VDD, 0.54% VSS (limit 2.0%)
      - ``make check-ir``
    * - static drop, both levels
-     - 0.98% VDD, 0.90% VSS (limit 3%)
+     - 0.93% VDD, 0.85% VSS (limit 3%)
      - ``make check-ir``
    * - power at TT on the workload, partition and slice
-     - 22.4 mW, 107.5 mW over the whole run (estimates); 25.5 mW and 125.0 mW in the workload
-       window, 12.6 mW and 54.6 mW with no traffic
+     - 22.1 mW, 105.7 mW over the whole run (estimates); 25.1 mW and 123.1 mW in the workload
+       window, 12.4 mW and 53.5 mW with no traffic
      - sign-off; ``make power-breakdown``
    * - longest scan chain
      - 451 flops, 65 chains
@@ -442,16 +439,16 @@ Releases
 
 Release 1.2 is the current release. Its function is release 1.1's, and every figure above is
 release 1.2's. Against release 1.1 the ports, outline, pins and budgets are unchanged. Inside
-each partition every SRAM macro is clocked through a clock gate of its own, so the partition's
-layout, views and clock model are new, and so is the top's layout, which is balanced against
-that model.
+each partition every SRAM macro is clocked through a clock gate of its own and the clock gates of
+the partition's tree take a strong SLVT cell, so the partition's layout, views and clock model are
+new, and so is the top's layout, which is balanced against that model.
 
 - Release 1.0 is commit feb67c7.
 - Release 1.1 is commit f043a32. It is release 1.0 with a functional ECO on the routed top that
   makes ``STATUS[3]`` a sticky flush done flag (interface specification, Flush). Its figures come
   from run 18.
-- Release 1.2 is built from commit 55600e3, and its figures come from run 20. It is not signed off
-  until the two misses under Measured figures are closed.
+- Release 1.2 is commit 9ba7c22, and its figures come from run 21. Both levels pass sign-off at
+  the release bars and every project check passes.
 
 ``make signoff`` at commit f043a32 rebuilds releases 1.0 and 1.1, from a clone with no lock folder
 beside it. An integrator who took release 1.1 replaces the partition's views, the top and the flat

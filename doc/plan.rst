@@ -334,8 +334,8 @@ the paths inside the partition are short.
 In ``shift`` the scan ports carry the top's 1 ns scan budget as well, and their legs of 1,538 ps
 and 1,504 ps give budgets of 1,580 ps and 1,550 ps. The other groups keep their ``func`` budgets.
 ``rst_n`` and ``cfg_clk_en`` are kept apart from the eviction threshold, because they reach the
-enable of the partition's root clock gate, whose clock arrives about 220 ps before the registers'
-mean. With 570 ps on them the partition missed setup by 68 ps there (run 14).
+enable of the partition's root clock gate, whose clock arrived about 220 ps before the registers'
+mean in run 14. With 570 ps on them the partition missed setup by 68 ps there.
 
 Sizing
 ------
@@ -544,6 +544,16 @@ arrival is the target, unless a spine branch arrives later still. It is fixed be
 buffer goes in. Each early branch gets delay buffers ahead of its head until it is within half a
 buffer's delay of the target. In run 13 the flat clock check read 535.6 ps of insertion and
 38.6 ps of skew at SS, 410.2 and 34.1 ps at TT and 346.1 and 34.5 ps at FF.
+
+Every clock gate of the partition stands in its tree: the partition's own gate at the root and
+the unit gates each above a branch. ``smu_icg`` instantiates the kit's ``ICGx1`` RVT gate, and
+the partition's flow gives all of these gates the SLVT ``ICGx8DC`` before the tree is built. At
+the root the ``ICGx1`` took 44.6 ps at SS, and the tree builder put eight levels of buffers below
+it, so the flops' mean insertion at SS was 279.5 ps (run 20). With the strong gate the tree has
+six levels in all and the mean insertion is 165.0 ps, and the top balances its spine to that with
+69 delay buffers against 149 (run 21). The spine's gates keep the ``ICGx1``. With the strong gate
+there, the spine's gated branches arrived about 30 ps earlier, but one scan input path missed hold
+at FF by 1.5 ps in the top's sign-off (trial B of run 21).
 
 Power grid
 ----------

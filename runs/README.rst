@@ -230,3 +230,14 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 0
      - 20,970 partition, 42,963 spine
      - release 1.2
+   * - 21
+     - both levels, one uninterrupted ``make signoff`` of a clean clone at 9ba7c22; trials A and B
+       ahead of it
+     - GDS, both sign-offs at the release bars, checks 8 of 8, hand-off
+     - +31.1 partition, +47.1 top (sign-off), +44.5 flat
+     - 0
+     - +12.6 partition, +12.7 top (sign-off), +12.6 flat (FF)
+     - 0
+     - 0
+     - 20,220 partition, 42,192 spine
+     - release 1.2, clock gates in the partition's tree
