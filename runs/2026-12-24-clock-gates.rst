@@ -11,8 +11,8 @@ run after the fix, with two trials ahead of it.
 Cause
 -----
 
-The slowest path of run 20's partition tree, from the clock report of its routed database at SS
-(falling edge, no derates):
+The slowest path of the partition's tree, from a clock report at SS (falling edge, no derates) on
+a rebuild at commit 6bd4065, whose flow is run 20's and whose clock model equals run 20's:
 
 ::
 
@@ -37,8 +37,9 @@ against 37.3 ps for the ``ICGx1`` RVT (16 ps input slew, rising output).
 Trials
 ------
 
-Both trials took the partition and the top to GDS at 8 threads, with the sign-off's ``slack`` and
-``electrical`` checks and the project's flat checks on the result.
+Both trials took the partition and the top to GDS (8 threads, 7 for trial B's top) and ran the
+sign-off's ``slack`` and ``electrical`` checks on both levels. Trial A also ran the project's flat
+timing and flat clock checks.
 
 - Trial A gives the partition's root gate and its seven unit gates the SLVT ``ICGx8DC`` before the
   tree is built (``CLOCK_GATE_MASTER``). The SRAM gates already had that cell. The tree builder
@@ -167,6 +168,120 @@ Before and after
    * - power with no traffic, partition and slice
      - 12.61 and 54.58 mW
      - 12.38 and 53.50 mW
+
+Cells by class (``make cells``). Run 20's column comes from a rebuild of both levels at commit
+6bd4065, whose flow is run 20's; its partition clock model and its cell totals equal run 20's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - partition, run 20
+     - partition, run 21
+     - spine, run 20
+     - spine, run 21
+   * - logic, tie cells and timing repair logic
+     - 12,536
+     - 12,568
+     - 18,295
+     - 18,328
+   * - scan flops and other flops
+     - 4,506
+     - 4,506
+     - 10,788
+     - 10,788
+   * - clock gates
+     - 13
+     - 13
+     - 30
+     - 30
+   * - clock tree
+     - 166
+     - 137
+     - 515
+     - 532
+   * - clock trunk, pads and delay buffers
+     - 0
+     - 0
+     - 174
+     - 94
+   * - scan, port and design repair buffers
+     - 850
+     - 851
+     - 3,601
+     - 3,569
+   * - timing repair buffers
+     - 829
+     - 777
+     - 4,744
+     - 4,613
+   * - hold buffers
+     - 2,070
+     - 1,368
+     - 4,816
+     - 4,238
+   * - total without taps, end caps, fill and decap
+     - 20,970
+     - 20,220
+     - 42,963
+     - 42,192
+
+Power by group at TT in run 21 (mW, from the power step of ``make checks``; the SRAM rows of the
+partition include the sign-off's fixed 1.5 mW a macro only in the total). The record "Release 1.2:
+SRAM clock gates" gives the same table for release 1.1 and run 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - partition, workload
+     - partition, no traffic
+     - spine, workload
+     - spine, no traffic
+   * - SRAM clock pins
+     - 9.17
+     - 0.00
+     -
+     -
+   * - SRAM other pins and leakage
+     - 0.77
+     - 0.64
+     -
+     -
+   * - clock network
+     - 1.72
+     - 1.51
+     - 2.88
+     - 1.80
+   * - registers
+     - 3.80
+     - 2.71
+     - 6.67
+     - 2.14
+   * - combinational logic
+     - 1.17
+     - 0.00
+     - 4.68
+     - 0.02
+   * - hold buffers
+     - 0.30
+     - 0.00
+     - 0.41
+     - 0.00
+   * - timing repair, port and scan buffers
+     - 0.69
+     - 0.01
+     - 7.98
+     - 0.03
+   * - total (partition with the fixed charge)
+     - 25.12
+     - 12.38
+     - 22.62
+     - 3.99
+
+Against run 20 the spine's clock network fell from 3.06 to 2.88 mW and its hold buffers from 0.95
+to 0.41 mW in the workload window. Clock-gating coverage is unchanged: 46.5% of the partition's
+flops, 80.0% of the spine's and 20 of 20 SRAM clock pins behind a gate that closes.
 
 Not done
 --------
