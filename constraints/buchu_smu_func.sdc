@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -77,19 +77,19 @@ set_output_delay {*}$register_port -min 0 [get_ports {reg_ack reg_rdata*}]
 # until the core has taken them. One core period bounds every path from reg_clk
 # flops to clk flops, so the data has settled before the synchronized request
 # uses it.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so hold is not checked from reg_clk to clk.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # The acknowledge returns through a two-flop synchronizer, and the read data is
 # held by the core until the request falls. One core period bounds every path
 # from clk flops to reg_clk flops.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The clocks are asynchronous, so hold is not checked from clk to reg_clk.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # RESETS
 # Both resets are asserted asynchronously and released through the reset
 # synchronizers, so one core period bounds them like a crossing.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The asynchronous resets have no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
