@@ -13,7 +13,7 @@ CHECK_STEPS := scan known area flat-timing flat-clock ir sram-gate power
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks $(addprefix check-,$(CHECK_STEPS)) check-scan-bank check-scan-top check-libraries \
-  flat-timing-run flat-clock-run
+  flat-timing-run flat-clock-run grade-classes
 
 checks:
 	@rm -rf $(CHECKS)/logs && mkdir -p $(CHECKS)/logs; \
@@ -82,14 +82,23 @@ check-area:
 	  --level smu_bank:$(CHECK_BANK)/layout/final.def:4 --level buchu_smu:$(CHECK_TOP)/layout/final.def:1
 
 # FLAT TIMING
-# FLAT_LEVEL=bank runs the same scripts on the partition alone.
+# FLAT_LEVEL=bank runs the same scripts on the partition alone, and
+# FLAT_LEVEL=spine on the top alone with the partition's timing views.
 FLAT_LEVEL ?= top
+CHECK_VIEWS ?= build/smu_bank/views
 ifeq ($(FLAT_LEVEL),bank)
 FLAT_TOP := smu_bank
 FLAT_NETLISTS := $(CHECK_BANK)/layout/final.v
 FLAT_PARASITICS := - $(CHECK_BANK)/parasitics
 FLAT_SDC_PREFIX := constraints/smu_bank
 FLAT_BLOCK :=
+else ifeq ($(FLAT_LEVEL),spine)
+FLAT_TOP := buchu_smu
+FLAT_NETLISTS := $(CHECK_TOP)/layout/final.v
+FLAT_PARASITICS := - $(CHECK_TOP)/parasitics
+FLAT_SDC_PREFIX := constraints/buchu_smu
+FLAT_BLOCK :=
+FLAT_VIEW_LIB = $(CHECK_VIEWS)/smu_bank_$(1).lib
 else
 FLAT_TOP := buchu_smu
 FLAT_NETLISTS := $(CHECKS)/buchu_smu_flat.v
@@ -105,7 +114,7 @@ $(CHECKS)/buchu_smu_flat.v: $(CHECK_TOP)/layout/final.v $(CHECK_BANK)/layout/fin
 	cat $^ > $@
 
 # $(call flat_variables,mode,corner,role)
-flat_variables = FLAT_LIBS="$(call corner_libs,$(2))" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP=$(FLAT_TOP) \
+flat_variables = FLAT_LIBS="$(call corner_libs,$(2)) $(call FLAT_VIEW_LIB,$(2))" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP=$(FLAT_TOP) \
   FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_CORNER=$(2) FLAT_ROLE=$(3) FLAT_MODE=$(1) \
   FLAT_SDC=$(FLAT_SDC_PREFIX)_$(1).sdc FLAT_BLOCK=$(FLAT_BLOCK) FLAT_BLOCK_SDC=constraints/smu_bank_$(1).sdc
 
@@ -123,6 +132,18 @@ check-flat-timing: check-libraries $(FLAT_NETLISTS)
 
 flat-timing-run:
 	$(call flat_session,scripts/flat_timing.tcl,$(FLAT)/timing_$(MODE)_$(CORNER).log,$(call flat_variables,$(MODE),$(CORNER),$(ROLE)))
+
+# SETUP BY CLASS
+# Setup paths at the slow corner in func, sorted by class, at one level
+# (FLAT_LEVEL bank, spine or top). Endpoints within GRADE_SLACK_PS of failing
+# are counted; the worst path of each class is printed in full.
+GRADE_SLACK_PS ?= 100
+
+grade-classes: check-libraries $(FLAT_NETLISTS)
+	mkdir -p $(FLAT)
+	GRADE_LEVEL=$(FLAT_LEVEL) GRADE_SLACK_PS=$(GRADE_SLACK_PS) $(call flat_variables,func,SS,slow) \
+	  $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/grade_classes.tcl > $(FLAT)/grade_func_SS.log 2>&1; \
+	  status=$$?; grep -E "^GRADE|^Error|^\[ERROR" $(FLAT)/grade_func_SS.log; exit $$status
 
 # FLAT CLOCKS
 check-flat-clock: check-libraries $(FLAT_NETLISTS)

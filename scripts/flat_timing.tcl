@@ -79,9 +79,17 @@ if {$::env(FLAT_BLOCK) ne ""} {
   if {![llength $groups]} {
     error "no port budgets in $::env(FLAT_BLOCK_SDC)"
   }
+  # Minimum budgets: the earliest that an input may arrive, after the mean clock
+  # arrival. An input's early leg must not come in under it.
+  set minimums {}
+  foreach {_ direction budget ports} [regexp -all -inline \
+    {set_(input|output)_delay \{\*\}\$\w+ -min (-?[0-9.]+) \[get_ports \{?([^\]\}]+)\}?\]} $text] {
+    dict set minimums $direction,$ports $budget
+  }
   set period [get_property [get_clocks clk] period]
   set over 0
-  puts [format "%-8s %-6s %-34s %8s %8s %8s %8s" instance side ports budget leg setup hold]
+  puts [format "%-8s %-6s %-34s %8s %8s %8s %8s %8s %8s" instance side ports budget leg setup hold \
+    minimum early]
   foreach instance [get_cells -filter "ref_name == $::env(FLAT_BLOCK)"] {
     set name [get_full_name $instance]
     set midpoints {}
@@ -112,13 +120,21 @@ if {$::env(FLAT_BLOCK) ne ""} {
       if {![llength $leaves]} {
         error "$name: no cell inside on the ports $patterns"
       }
+      if {![dict exists $minimums $direction,$patterns]} {
+        error "$name: no minimum budget for the ports $patterns"
+      }
+      set minimum [dict get $minimums $direction,$patterns]
       set leg -1e9
+      set early_leg 1e9
       set setup 1e9
       set longest ""
       foreach leaf $leaves {
         lassign [arrival $leaf] early late
         if {$late eq ""} {
           continue
+        }
+        if {$direction eq "input"} {
+          set early_leg [expr {min($early_leg, $early - $mean)}]
         }
         set slack [get_property $leaf slack_max]
         if {$direction eq "input"} {
@@ -139,11 +155,24 @@ if {$::env(FLAT_BLOCK) ne ""} {
         incr over
         incr failed
       }
-      puts [format "%-8s %-6s %-34s %8.1f %8.1f %8.1f %8s %-4s %s" [get_name $instance] $direction \
-        [string range [join [lrange $patterns 0 2]] 0 33] $budget $leg $setup $hold $verdict $longest]
+      # An output's minimum budget is the outside's hold requirement; only the
+      # inputs' early legs are measured here.
+      if {$direction eq "input"} {
+        if {$early_leg < $minimum} {
+          set verdict under
+          incr over
+          incr failed
+        }
+        set early_text [format %.1f $early_leg]
+      } else {
+        set early_text -
+      }
+      puts [format "%-8s %-6s %-34s %8.1f %8.1f %8.1f %8s %8.1f %8s %-5s %s" [get_name $instance] $direction \
+        [string range [join [lrange $patterns 0 2]] 0 33] $budget $leg $setup $hold $minimum $early_text \
+        $verdict $longest]
     }
   }
-  puts "$over port groups over their budget"
+  puts "$over port groups over their budget or under their minimum"
 }
 
 if {$failed} {
