@@ -17,6 +17,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP = 45
 export CLOCK_PAD_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_GATE_MASTER = ICGx8DC_ASAP7_75t_SL
 # The partition's clock model is nominal; the constraints derate late clock paths by 5%.
 export CLOCK_MODEL_DERATE = 1.05
 export CTS_ARGS = -apply_ndr half -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" \

@@ -6,6 +6,20 @@ set core [$block getCoreArea]
 # Leaf trees go on M4 and M5, and the platform's estimate of 51 ohm/um overstates them.
 set_wire_rc -clock -layer M5
 
+# CLOCK GATES
+# Synthesis gives the spine's clock gates the kit's weakest RVT gate, whose delay into a tree's
+# first buffer made the gated branches the latest of the spine. They get the strong SLVT gate
+# before the trunk and the trees are built around them.
+set swapped 0
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    $inst swapMaster [$db findMaster $::env(CLOCK_GATE_MASTER)]
+    incr swapped
+  }
+}
+puts "Clock gates given $::env(CLOCK_GATE_MASTER): $swapped"
+detailed_placement
+
 proc trunk_buffer { name input output x y } {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)] $name]
   [$inst findITerm A] connect $input
