@@ -12,6 +12,7 @@ set links 0
 # to join it: the input of the buffer that drives scan_out alone, or the port itself. Buffers on
 # the way can also drive functional logic, whose repair trees can be large, so none of them is
 # moved. An inverter on a link only turns the chain's polarity, which the scan check follows.
+# Repair can also use the kit's clock inverters (CKINVDC) on a link.
 proc scan_link { start port } {
   set pending [list $start]
   for { set visited 0 } { [llength $pending] && $visited < 4096 } { incr visited } {
@@ -36,7 +37,7 @@ proc scan_link { start port } {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [regexp {^(BUF|HB\d|INV)} [[$inst getMaster] getName]] } {
+      if { [$iterm isInputSignal] && [regexp {^(BUF|HB\d|INV|CKINV)} [[$inst getMaster] getName]] } {
         set output [[$inst findITerm Y] getNet]
         if { $output ne "NULL" } {
           lappend pending $output
