@@ -149,7 +149,12 @@ foreach group $::env(SCAN_GROUPS) {
       set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
 
-    set net [[$block findBTerm "scan_in\[$port_index\]"] getNet]
+    # A buffer beside the first flop takes the port, so that the port meets a buffer and not
+    # the flop's scan input itself.
+    set net [new_net "scan_in_net$port_index"]
+    lassign [centre [lindex $order 0]] x y
+    new_buffer BUFx2_ASAP7_75t_R "scan_in_buffer$port_index" \
+      [[$block findBTerm "scan_in\[$port_index\]"] getNet] $net $x $y
     foreach flop $order {
       [$flop findITerm SI] connect $net
       set net [[$flop findITerm QN] getNet]
