@@ -8,8 +8,8 @@ def = "build/buchu_smu/final.def"
 gds = "build/buchu_smu/final.gds"
 
 # POWER GOAL
-# Four partitions at their own goal of 23.5 mW and the spine at release 1.1's
-# 17.9 mW, from the plan's power estimate with the SRAM clock gates.
+# The 1.2 GHz grade: four partitions at their own goal of 24.5 mW and the spine
+# at release 1.2's 17.5 mW scaled by 909/833 to 19.1 mW come to 117.1 mW.
 [[goal]]
 figure = "power_mw"
-max = 112.0
+max = 117.5

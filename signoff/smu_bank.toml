@@ -92,8 +92,9 @@ workload = "test=workload"
 macro_mw.fakeram_256x64 = 1.5
 
 # POWER GOAL
-# The plan's estimate with the SRAM clock gates is 22.5 mW, with 1.0 mW kept for
-# the layout's own changes.
+# The 1.2 GHz grade: release 1.2's 22.06 mW, scaled by 909/833 for the same work
+# in shorter cycles, is 24.07 mW, and about 0.4 mW is kept for the leakage of a
+# larger SLVT share.
 [[goal]]
 figure = "power_mw"
-max = 23.5
+max = 24.5
