@@ -150,11 +150,13 @@ foreach group $::env(SCAN_GROUPS) {
     }
 
     # A buffer beside the first flop takes the port, so that the port meets a buffer and not
-    # the flop's scan input itself.
+    # the flop's scan input itself. Setup repair removed such buffers from critical scan
+    # paths, so repair may not touch it.
     set net [new_net "scan_in_net$port_index"]
     lassign [centre [lindex $order 0]] x y
-    new_buffer BUFx2_ASAP7_75t_R "scan_in_buffer$port_index" \
-      [[$block findBTerm "scan_in\[$port_index\]"] getNet] $net $x $y
+    set buffer [new_buffer BUFx2_ASAP7_75t_R "scan_in_buffer$port_index" \
+      [[$block findBTerm "scan_in\[$port_index\]"] getNet] $net $x $y]
+    $buffer setDoNotTouch 1
     foreach flop $order {
       [$flop findITerm SI] connect $net
       set net [[$flop findITerm QN] getNet]
