@@ -25,11 +25,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 # Each input's minimum delay is the earliest that the spine delivers it after the
 # mean clock arrival at the partition's registers: the smallest early leg over the
-# four partitions in flat timing at FF, less 5 ps, rounded down to 10 ps.
+# four partitions in flat timing at FF, of release 1.2 and of the first layout at
+# 833 ps, less 10 ps, rounded down to 10 ps.
 
 # STORE AND LOAD REQUESTS
 set_input_delay {*}$outside -max 490 [get_ports {st_valid st_row* st_data* st_be* ld_valid ld_row* ld_tag* ld_count*}]
-set_input_delay {*}$outside -min 10 [get_ports {st_valid st_row* st_data* st_be* ld_valid ld_row* ld_tag* ld_count*}]
+set_input_delay {*}$outside -min 0 [get_ports {st_valid st_row* st_data* st_be* ld_valid ld_row* ld_tag* ld_count*}]
 set_output_delay {*}$outside -max 420 [get_ports st_credit]
 set_output_delay {*}$outside -min 0 [get_ports st_credit]
 
@@ -37,12 +38,12 @@ set_output_delay {*}$outside -min 0 [get_ports st_credit]
 set_output_delay {*}$outside -max 520 [get_ports {rd_valid ev_valid rd_tag* rd_data* rd_mask* ev_row*}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_valid ev_valid rd_tag* rd_data* rd_mask* ev_row*}]
 set_input_delay {*}$outside -max 330 [get_ports ev_credit]
-set_input_delay {*}$outside -min 10 [get_ports ev_credit]
+set_input_delay {*}$outside -min 0 [get_ports ev_credit]
 
 # CONFIGURATION, STATUS AND RESET
 # The reset and the clock enable reach the partition's root clock gate, whose clock is early.
 set_input_delay {*}$outside -max 410 [get_ports {rst_n cfg_clk_en cfg_flush}]
-set_input_delay {*}$outside -min 20 [get_ports {rst_n cfg_clk_en cfg_flush}]
+set_input_delay {*}$outside -min 10 [get_ports {rst_n cfg_clk_en cfg_flush}]
 set_input_delay {*}$outside -max 570 [get_ports cfg_evict_thresh*]
 set_input_delay {*}$outside -min 110 [get_ports cfg_evict_thresh*]
 set_output_delay {*}$outside -max 500 [get_ports {sts_idle sts_walking}]
@@ -50,6 +51,6 @@ set_output_delay {*}$outside -min 0 [get_ports {sts_idle sts_walking}]
 
 # SCAN CHAINS
 set_input_delay {*}$outside -max 580 [get_ports scan_in*]
-set_input_delay {*}$outside -min 80 [get_ports scan_in*]
+set_input_delay {*}$outside -min 60 [get_ports scan_in*]
 set_output_delay {*}$outside -max 550 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -17,18 +17,18 @@ sdc = ["constraints/smu_bank_shift.sdc"]
 
 # PORT BUDGETS
 # The spine's measured legs with 40 ps of margin, and for inputs the earliest arrival
-# from the spine less 5 ps; flat timing of both levels checks them.
+# from the spine less 10 ps; flat timing of both levels checks them.
 # st_credit and sts_* share one entry at the smaller of their budgets (420 and 500 ps).
 
 [[timing.port]]
 name = ["st_*", "ld_*"]
-input_ns = [0.01, 0.49]
+input_ns = [0.0, 0.49]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["rst_n", "cfg_clk_en", "cfg_flush"]
-input_ns = [0.02, 0.41]
+input_ns = [0.01, 0.41]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -40,7 +40,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["ev_credit"]
-input_ns = [0.01, 0.33]
+input_ns = [0.0, 0.33]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -58,7 +58,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["scan_in*"]
-input_ns = [0.08, 0.58]
+input_ns = [0.06, 0.58]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
