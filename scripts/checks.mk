@@ -218,11 +218,12 @@ POWER_TOP_SPEF ?= $(CHECK_TOP)/parasitics/TT.spef
 POWER_TOP_DEF ?= build/buchu_smu/final.def
 POWER_TOP_SIGNOFF ?= $(CHECK_TOP)/report.json
 
-# In the workload run the init walk ends at 244.1 ns, when the ready outputs
-# rise, and the first store is presented at 349.1 ns. Between them only the
-# write of EVICT_THRESH crosses the register port. The held signals are checked
-# over the window, so a bench that moves it fails here.
-POWER_QUIET ?= 245.0:349.0
+# In the workload run at 833 ps the init walk ends at 223.7 ns, when the ready
+# outputs rise, and the first store is presented at 329.0 ns (244.1 and 349.1 ns
+# at 909 ps). Between them only the write of EVICT_THRESH crosses the register
+# port. The held signals are checked over the window, so a bench that moves it
+# fails here.
+POWER_QUIET ?= 224.0:329.0
 POWER_WINDOWS := workload:workload_start_ns:workload_end_ns quiet:$(POWER_QUIET) run:0:end
 
 # The macro's read data is timed from the clock edge, and the timer then takes
