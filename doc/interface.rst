@@ -28,7 +28,8 @@ register port belongs to ``reg_clk``, which is asynchronous to ``clk``.
    * - ``clk``
      - in
      - 1
-     - core clock, 909 ps in ``func``
+     - core clock in ``func``: 833 ps in the 1.2 GHz grade (release 2.0), 909 ps in the 1.1 GHz
+       grade (release 1.2)
    * - ``rst_n``
      - in
      - 1
@@ -436,3 +437,10 @@ Requests that meet
      - acknowledged and carried out after the reset
    * - register access cut by ``reg_rst_n``
      - carried out if it had reached the core, else dropped
+
+Revision notes
+--------------
+
+- Release 2.0 adds the 1.2 GHz grade: ``clk`` at 833 ps in ``func``. The ports, registers,
+  latencies in cycles, the I/O budgets in ns, ``reg_clk`` and the shift clock are those of release
+  1.2, which stays the 1.1 GHz grade at 909 ps.

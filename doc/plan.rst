@@ -6,7 +6,8 @@ of eight 32-bit lanes per cycle from the load-store unit (LSU), routes the lanes
 crossbar into four banks, folds stores to the same 32-byte sector in a merge queue per bank, and
 writes each merged sector into the bank's SRAMs by read-modify-write (RMW). Dirty sectors leave for
 L2 on a credit link, and loads read a 256-bit sector with its byte-valid mask. The design is built
-in ASAP7 for 1.1 GHz (909 ps) in two levels. The behaviour at the ports and registers is specified
+in ASAP7 in two levels, for 1.2 GHz (833 ps) in release 2.0 and for 1.1 GHz (909 ps) in release
+1.2 and before. The behaviour at the ports and registers is specified
 in the Buchu-SMU interface specification. This note covers the structure, the budgets and the
 physical plan.
 
@@ -506,7 +507,7 @@ Clocks and modes
      - ``shift``
    * - ``clk``
      - ``clk``, lower-left corner
-     - 909 ps
+     - 833 ps (909 ps in the 1.1 GHz grade)
      - 10 ns
    * - ``reg_clk``
      - ``reg_clk``, left edge
@@ -551,9 +552,10 @@ the partition's flow gives all of these gates the SLVT ``ICGx8DC`` before the tr
 the root the ``ICGx1`` took 44.6 ps at SS, and the tree builder put eight levels of buffers below
 it, so the flops' mean insertion at SS was 279.5 ps (run 20). With the strong gate the tree has
 six levels in all and the mean insertion is 165.0 ps, and the top balances its spine to that with
-69 delay buffers against 149 (run 21). The spine's gates keep the ``ICGx1``. With the strong gate
-there, the spine's gated branches arrived about 30 ps earlier, but one scan input path missed hold
-at FF by 1.5 ps in the top's sign-off (trial B of run 21).
+69 delay buffers against 149 (run 21). In release 1.2 the spine's gates kept the ``ICGx1``: with the
+strong gate there, one scan input path missed hold at FF by 1.5 ps in the top's sign-off (trial B
+of run 21). Release 2.0 gives the spine's 30 gates the ``ICGx8DC`` too, before its trunk and trees
+are built (section "1.2 GHz grade").
 
 Power grid
 ----------
@@ -794,3 +796,233 @@ coverage on every landing. The partition outline is the one derived above from 5
 (die 58.806 x 218.16 um, core 56.646 x 216 um), and the top outline follows from it: two
 partitions and the 80 um spine wide, two partitions and two channels of about 10 um tall, which
 gives a die of about 198.7 x 457.4 um.
+
+1.2 GHz grade
+-------------
+
+Release 2.0 is a faster grade of release 1.2: the same RTL and function, the same outlines and
+power ceilings, with ``clk`` at 833 ps (1.2 GHz) in ``func``. ``shift``, ``reg_clk``, the
+uncertainties (8 ps hold, 27 ps setup) and the I/O budgets in ns stay as they were, so a
+load-store input now leaves 483 ps inside the slice and an L2 input 333 ps. The crossing and reset
+bounds follow the period to 833 ps. A design that closes at 833 ps also runs at 909 ps, so the
+grade's limits tighten the specification's and do not change it.
+
+Where the 76 ps go
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed databases and parasitics (run 21) were timed at 833 ps in ``func`` at SS with
+5% OCV, the partition alone, the top alone on the partition's timing views, and both levels flat
+(``make grade-classes FLAT_LEVEL=bank``, ``spine`` and ``top``). Each endpoint within 100 ps of
+failing is counted once, in the class of its worst path. Classes that do not appear had more than
+100 ps of slack: the SRAM read paths, the SRAM clock gates' enables, the ``reg_clk`` crossings and
+the reset bounds.
+
+.. list-table:: Release 1.2 (run 21) at 833 ps, SS, setup
+   :header-rows: 1
+
+   * - level
+     - class
+     - endpoints within 100 ps
+     - failing
+     - worst
+     - TNS
+   * - partition alone
+     - outputs ``rd_*``, ``ev_*`` (sector-out bus)
+     - 302
+     - 256
+     - -53.0 ps
+     - -7,914 ps
+   * -
+     - inputs ``st_*``, ``ld_*``
+     - 1,306
+     - 101
+     - -50.9 ps
+     - -1,255 ps
+   * -
+     - inputs ``scan_in``
+     - 10
+     - 2
+     - -45.2 ps
+     - -51 ps
+   * -
+     - input ``rst_n``
+     - 133
+     - 10
+     - -32.1 ps
+     - -136 ps
+   * -
+     - inside: ``u_evict``, ``u_ldq``
+     - 12, 3
+     - 3, 1
+     - -31.5, -9.4 ps
+     - -52, -9 ps
+   * -
+     - inside: ``u_mq``, ``u_out``; SRAM writes; unit clock gates
+     - 199, 192; 181; 6
+     - 0
+     - +8.7, +14.4; +5.4; +14.4 ps
+     - 0
+   * - top alone
+     - inputs ``l2_*``
+     - 2
+     - 2
+     - -28.8 ps
+     - -56 ps
+   * -
+     - inputs ``lsu_*``
+     - 327
+     - 4
+     - -27.0 ps
+     - -72 ps
+   * -
+     - inside: ``u_resp``
+     - 289
+     - 1
+     - -17.9 ps
+     - -18 ps
+   * -
+     - inside: ``u_xbar``, ``u_decode``, ``u_l2_arb``; spine clock gate enables (``u_ingress``)
+     - 254, 285, 114; 2
+     - 0
+     - +10.0, +46.3, +34.5; +1.7 ps
+     - 0
+   * -
+     - partition port legs (spine side), outputs ``lsu_*``, ``l2_*``
+     - 12, 2, 57
+     - 0
+     - +38.4, +58.4, +61.0 ps
+     - 0
+   * - flat
+     - inside the partitions: ``u_evict``, ``u_ldq``
+     - 56, 410
+     - 12, 64
+     - -31.5, -9.4 ps
+     - -206, -298 ps
+   * -
+     - inputs ``l2_*``, ``lsu_*``; inside the spine: ``u_resp``
+     - 2, 340; 289
+     - 2, 4; 1
+     - -31.4, -29.6; -17.9 ps
+     - -61, -83; -18 ps
+   * -
+     - partition port legs into the partitions
+     - 27
+     - 0
+     - +39.7 ps
+     - 0
+
+What the worst paths show:
+
+- The partition's port paths fail against budgets that were set for 909 ps, on cells sized for
+  909 ps. The worst, ``u_rmw.read_valid`` to ``rd_data``, is an RVT ``SDFHx1`` (92.6 ps clock to
+  output), four gates and an RVT ``BUFx2`` output buffer (59.9 ps): 320 ps from the clock pin,
+  where the budget leaves 286 ps. ``ld_row`` into ``u_ldq.q_match`` takes nine gates behind a hold
+  buffer, and ``scan_in[0]`` reaches its flop through a 142 ps ``HB1xp67`` that repair had used as a
+  rebuffer. In flat timing every one of these legs has room, so the budgets, not the paths, fail.
+- Inside the partition, ``u_evict.walk_row`` takes 14 gates from ``u_ldq.q_reached`` (an LVT
+  flop, 90.6 ps), about half of them LVT or RVT, and ``u_ldq.q_count`` 13 gates from
+  ``u_evict.cand_row``, an RVT ``SDFHx1`` with fanout 12 (140.3 ps).
+- At the top, ``l2_credit`` reaches ``u_l2_arb.credit_in`` through five hold buffers (about 190 ps),
+  which its minimum input delay of 0 needs while the capturing flop's clock arrives well after the
+  mean. ``lsu_st_bank`` meets an ``HB1xp67`` as its input buffer (99 ps). ``u_resp``'s worst is the
+  queue count into the load response data, nine gates.
+- No path needs more than about 55 ps, and every failing path has RVT or LVT cells, weak drivers
+  or hold cells on it that repair at 833 ps can swap. No path is held by the SRAMs, the crossings or
+  the pipeline's structure.
+
+Changes
+~~~~~~~
+
+Each change below was judged alone first and kept with its figures in the run record of the
+grade.
+
+- **Period only.** Synthesis and both layouts at 833 ps with the flow of release 1.2. Expected: the
+  partition's repair, which sees every failing path above, closes it with SLVT swaps and sizing,
+  and the top closes its seven endpoints. The SLVT share was expected to rise from 3.4% to about
+  10 to 15% in the partition, where about 2,400 of 19,400 timed endpoints lie within 100 ps, and
+  from 8.4% to about 10% in the spine, far under the 25% limit.
+- **No RTL change.** The section above shows no path that placement and repair cannot close, so
+  the RTL, the pipeline and every fixed latency stay as in release 1.2, and no review of a moved
+  stage is needed.
+- **Port budgets.** The maximum budgets stay. They are the spine's legs (largest of four copies in
+  run 21: ``st_*`` 446.9 ps, ``st_credit`` 371.7, ``rd_*`` 472.7, ``ev_credit`` 273.5, ``rst_n``
+  357.3, ``cfg_evict_thresh`` 494.6, ``sts_*`` 465.1, ``scan_in`` 544.3, ``scan_out`` 452.1) with
+  margin, and those legs are the spine's own delay, which a shorter period does not shorten. The
+  76 ps come out of the partition's side, which the period-only trial closes. Minimum budgets are
+  new (below).
+- **Floorplan and grid.** Unchanged at both levels: no class above is a path across the
+  floorplan that repair cannot close, and the section's worst legs have 38 ps of room.
+- **Spine clock gates.** The spine's 30 gates get the SLVT ``ICGx8DC`` before its trunk and trees
+  are built, as the partition's gates do (below).
+- **Power goals.** The plan's own goals at 1.2 GHz are release 1.2's 22.06 mW and 105.75 mW scaled by
+  909/833, the same work in shorter cycles: 24.07 mW a partition and 115.4 mW for the slice. With
+  about 0.4 mW a partition for the leakage of a larger SLVT share, the goals are 24.5 mW and
+  117.5 mW (four partitions and the spine's 17.5 mW scaled to 19.1 mW). The locked ceilings stay
+  27.0 and 125.0 mW.
+
+Minimum input budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+Until release 1.2 each partition input carried a minimum delay of 0 after the mean clock arrival
+at its registers, and hold repair inside the partition assumed it. Flat timing now measures each
+input's early leg as well: the earliest arrival at its first cell inside the partition, less the
+mean clock arrival at the partition's registers, and fails where a leg comes in under its group's
+minimum budget. The smallest of the four copies at FF were:
+
+.. list-table:: Early legs of the partition inputs at FF, flat timing
+   :header-rows: 1
+
+   * - inputs
+     - release 1.2 (run 21)
+     - first layout at 833 ps (trial 4)
+     - minimum budget
+   * - ``st_*``, ``ld_*``
+     - 16.0 ps
+     - 12.4 ps
+     - 0
+   * - ``ev_credit``
+     - 21.7 ps
+     - 14.6 ps
+     - 0
+   * - ``rst_n``, ``cfg_clk_en``, ``cfg_flush``
+     - 30.5 ps
+     - 25.7 ps
+     - 10 ps
+   * - ``cfg_evict_thresh``
+     - 124.1 ps
+     - 133.9 ps
+     - 110 ps
+   * - ``scan_in`` (``func`` and ``shift``)
+     - 94.5 ps
+     - 73.7 ps
+     - 60 ps
+
+Each budget is the smaller leg of the two layouts less 10 ps, rounded down to 10 ps. A first
+derivation from run 21 alone, with 5 ps of margin (10, 10, 20, 110 and 80 ps), failed in trial 4:
+``u_bank0``'s ``scan_in`` leg came in 6.3 ps under 80 ps, with 73.1 ps of hold slack, because a
+new top moves the spine's early arrivals by up to about 20 ps. Outputs keep 0, since no hold buffer
+inside the partition sits behind one. The top is built against the partition's timing views, whose
+hold checks carry the partition's own paths, so the top's hold repair meets what each input really
+needs, and flat timing checks both the hold and the budgets.
+
+The early leg of ``st_*`` is small because the top balances its spine to the partition's clock
+model, so the spine launches at about the partition's mean. The hold buffers behind the partition's
+inputs come from the capturing flops: ``u_mq``'s input buffer, four levels of the tree below the
+root gate, is clocked about 25 ps after the mean at FF, and hold time and uncertainty add about
+15 ps more, so about one buffer a bit of ``st_data`` stays whatever small minimum the spine can
+give. A larger minimum would only move those buffers into the spine. With 10 ps on ``st_*`` the
+partition's input hold buffers went from 637 to 615 (trials 0 and 1 of the grade); the release
+figures are in the run record of the grade.
+
+Spine clock gates
+~~~~~~~~~~~~~~~~~
+
+At 909 ps the strong gate in the spine took the gated branches about 30 ps earlier, and one scan
+input missed hold at FF by 1.5 ps in the top's sign-off (trial B of run 21). That path runs from
+``scan_in[40]``, whose minimum delay of 0 counts from the mean clock arrival, to
+``u_regs.rdata_core[30]``. The register at the mean that the constraints take as the reference lay
+behind one of the spine's gates, at 257.9 ps early at FF, while ``u_regs`` hangs on the bottom group
+at 321.2 ps, so the port path needed about 79 ps of delay; four hold buffers gave 77.5 ps. The
+cause is the port's reference, not the gate. At 833 ps the spine's insertion counts against the 600
+ps limit as before, and the gates' enables had 1.7 ps in the section above, so the gate is tried
+again, and the top's hold at FF on port paths is read at sign-off.
