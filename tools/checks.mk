@@ -43,6 +43,15 @@ ldq_order = $(SIM_EXE) sim $(2) tests/cases/smu_ldq_order_tb.sv \
   grep -E "^[0-9]+ (cycles|releases)|^(closes|entries|held)|LDQ ORDER" $(1)/sim.log; \
   test $$status -eq 0 && tail -1 $(1)/sim.log | grep -qx "LDQ ORDER PASS"
 
+# INGRESS ORDER UNIT RUN
+# A run passes on a clean exit with its verdict as the last line of the log.
+# $(call ingress_order,folder,sources,seed)
+ingress_order = $(SIM_EXE) sim $(2) rtl/smu_icg.sv tests/cases/smu_ingress_order_tb.sv -v $(ICG_MODEL) \
+  --top smu_ingress_order_tb --seed $(3) --threads 1 > $(1)/sim.log 2>&1; \
+  status=$$?; grep -m 10 ERROR $(1)/sim.log; \
+  grep -E "^[0-9]+ (cycles|loads)|^held|INGRESS ORDER" $(1)/sim.log; \
+  test $$status -eq 0 && tail -1 $(1)/sim.log | grep -qx "INGRESS ORDER PASS"
+
 # POWER BREAKDOWN ACTIVITY
 # The workload run of the bench with a level's netlists in place of its RTL, and
 # the dump of that level's own nets beside it.
