@@ -100,7 +100,7 @@ include flow/top/backend.mk
 # Every step runs, whatever the ones before it gave, and is counted. A sign-off
 # run passes with SIGNOFF PASS, OPEN or PARTIAL, which all exit 0.
 CI := build/ci
-CI_STEPS := signoff-bank signoff-top sram-gate ldq-order bank-flow bank-checks bank-equiv early-bank top-synth \
+CI_STEPS := signoff-bank signoff-top sram-gate ldq-order ingress-order bank-flow bank-checks bank-equiv early-bank top-synth \
   early-top floorplan
 
 ci:
@@ -131,6 +131,10 @@ ci-sram-gate:
 # The load queue against the ordering rules, in a unit bench.
 ci-ldq-order:
 	$(MAKE) --no-print-directory check-ldq-order CHECKS=$(CI)/checks
+
+# The hub ingress against the ordering rules, in a unit bench.
+ci-ingress-order:
+	$(MAKE) --no-print-directory check-ingress-order CHECKS=$(CI)/checks
 
 # The partition flow through global placement, in a folder of its own. The checks
 # then fail on a constraint that matches nothing, an unconstrained endpoint, an

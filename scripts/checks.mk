@@ -183,6 +183,17 @@ check-ldq-order:
 	mkdir -p $(CHECKS)/ldq_order
 	$(call ldq_order,$(CHECKS)/ldq_order,$(LDQ_ORDER_RTL),$(LDQ_ORDER_SEED))
 
+# INGRESS ORDER
+# INGRESS_ORDER_RTL takes another copy of the ingress in place of the design's.
+INGRESS_ORDER_RTL ?= rtl/smu_ingress.sv
+INGRESS_ORDER_SEED ?= 1
+
+.PHONY: check-ingress-order
+
+check-ingress-order:
+	mkdir -p $(CHECKS)/ingress_order
+	$(call ingress_order,$(CHECKS)/ingress_order,$(INGRESS_ORDER_RTL),$(INGRESS_ORDER_SEED))
+
 # BUFFER CAUSES
 # Hold buffers and timing repair cells of both levels, sorted by the pins that
 # their chains end on. Any level's databases can be given on the command line.
