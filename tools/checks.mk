@@ -55,8 +55,8 @@ ingress_order = $(SIM_EXE) sim $(2) rtl/smu_icg.sv tests/cases/smu_ingress_order
 # POWER BREAKDOWN ACTIVITY
 # The workload run of the bench with a level's netlists in place of its RTL, and
 # the dump of that level's own nets beside it.
-# $(call power_simulate,folder,sources,defines)
+# $(call power_simulate,folder,sources,defines,period in ns)
 power_simulate = $(SIM_EXE) sim $(POWER)/cells.v model/fakeram_256x64.sv model/clock_gate_cells.sv $(2) tests/cases/power_dump.sv \
   -I tests/cases -v $(ICG_MODEL) --top buchu_smu_tb --top power_dump $(3) -nospecify --seed 1 \
-  --threads $(NUM_CORES) +test=workload +power_vcd=$(1)/run.vcd > $(1)/sim.log 2>&1; \
+  --threads $(NUM_CORES) +test=workload +period_ns=$(4) +power_vcd=$(1)/run.vcd > $(1)/sim.log 2>&1; \
   status=$$?; tail -1 $(1)/sim.log | grep -qx "BENCH PASS" && exit $$status; tail $(1)/sim.log; false
