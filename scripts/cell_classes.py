@@ -45,6 +45,7 @@ FAMILIES = [
     (r"clock_(bottom|hub|top|gates)_\d+", "clock_{0}", "clock trunk and pads", BUFFERS),
     (r"sram_clock_buffer\d+", "sram_clock_buffer", "clock trunk and pads", BUFFERS),
     (r"scan_en_(leaf|band)_buffer\d+", "scan_en_{0}_buffer", "scan buffers", BUFFERS),
+    (r"scan_in_buffer\d+", "scan_in_buffer", "scan buffers", BUFFERS),
     (r"scan_out_buffer\d+", "scan_out_buffer", "scan buffers", BUFFERS),
     (r"(input|output)\d+", "{0}", "port buffers", BUFFERS),
     (r"port_buffer_.+", "port_buffer", "port buffers", BUFFERS),

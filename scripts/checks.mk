@@ -229,6 +229,9 @@ POWER_TOP_SPEF ?= $(CHECK_TOP)/parasitics/TT.spef
 POWER_TOP_DEF ?= build/buchu_smu/final.def
 POWER_TOP_SIGNOFF ?= $(CHECK_TOP)/report.json
 
+# The bench runs at the core clock of the configuration, as in sign-off.
+POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
+
 # In the workload run at 833 ps the init walk ends at 223.7 ns, when the ready
 # outputs rise, and the first store is presented at 329.0 ns (244.1 and 349.1 ns
 # at 909 ps). Between them only the write of EVICT_THRESH crosses the register
@@ -278,7 +281,7 @@ power-bank: POWER_PARTITION :=
 power-bank: power-libraries
 	rm -rf $(POWER)/$(POWER_LEVEL) && mkdir -p $(POWER)/$(POWER_LEVEL)
 	$(call power_simulate,$(POWER)/$(POWER_LEVEL),rtl/smu_icg.sv $(POWER_NETLIST) \
-	  $$(python3 -c 'import json; print(" ".join(json.load(open("designs/smu_bank.json"))["bench"]["files"]))'),)
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("designs/smu_bank.json"))["bench"]["files"]))'),,$(POWER_PERIOD_NS))
 	$(power_steps)
 
 power-top: POWER_LEVEL := buchu_smu
@@ -296,7 +299,7 @@ power-top: power-libraries
 	python3 scripts/power_breakdown.py view $(POWER_BANK_VIEW) $(POWER_VIEW_LIB)
 	rm -rf $(POWER)/$(POWER_LEVEL) && mkdir -p $(POWER)/$(POWER_LEVEL)
 	$(call power_simulate,$(POWER)/$(POWER_LEVEL),$(POWER_NETLIST) $(POWER_BANK_NETLIST) \
-	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'),+define+POWER_TOP_LEVEL)
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'),+define+POWER_TOP_LEVEL,$(POWER_PERIOD_NS))
 	$(power_steps)
 
 define power_steps
