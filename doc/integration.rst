@@ -1,7 +1,9 @@
 Buchu-SMU integration notes
 ===========================
 
-Buchu-SMU is delivered as one hard block, ``buchu_smu``, built in ASAP7 for a 909 ps core clock.
+Buchu-SMU is delivered as one hard block, ``buchu_smu``, built in ASAP7. Release 2.0 is the
+1.2 GHz grade, with an 833 ps core clock; release 1.2 is the 1.1 GHz grade (909 ps) of the same
+function.
 Four copies of the hardened partition ``smu_bank`` sit in two rows on either side of a vertical
 spine, and the spine holds the ingress, crossbar, response queues, L2 arbiter, register port and
 reset logic. The behaviour at the pins is given in the Buchu-SMU interface specification and the
@@ -9,7 +11,7 @@ structure in the Buchu-SMU implementation plan. These notes cover what the chip 
 must provide and what the hand-off holds.
 
 Every figure that a new layout can change is kept in the table under Measured figures, with the
-run that gave it. The figures are those of run 21, the release run of release 1.2.
+run that gave it. The figures are those of run 23, the release run of release 2.0.
 
 Outline and pins
 ----------------
@@ -114,9 +116,10 @@ two forms:
   difference between the late and early arrival at the last pin that their clock paths share. It
   is the largest over every pair of sinks.
 
-In run 21 the worst pair under OCV shares the clock up to the tap of the spine's clock gates
-(``clock_gates_1``) at every corner. Both its sinks are registers of the response queues, the
-earliest behind a queue entry's gate and the latest behind a landing buffer's gate. The plan's
+In run 23 the latest sink of the worst pair under OCV is a landing register of the response
+queues behind its gate at every corner. At SS the pair shares the clock up to the tap of the
+spine's clock gates (``clock_gates_1``) and the early sink is an ingress register behind its gate.
+At TT and FF it shares only the trunk, and the early sink is a decode register. The plan's
 targets are 600 ps for insertion and 100 ps for skew, and both are met at every corner.
 
 The port budgets below are counted from the mean clock arrival at the slice's own registers. The
@@ -127,7 +130,7 @@ insertion less the late-arrival spread).
 ``reg_clk`` enters on the left edge beside ``rst_n``. It is timed at 10 ns and is asynchronous to
 ``clk``. The register port's request, direction, address and data are registered on ``reg_clk``
 beside the pins, the request and acknowledge cross through two-flop synchronizers, and every path
-between the two clocks is bounded by one core period (909 ps) with no hold check. ``reg_clk`` has
+between the two clocks is bounded by one core period (833 ps) with no hold check. ``reg_clk`` has
 its own tree. Its insertion and skew are not yet measured, and a clock faster than 10 ns is not
 covered by the constraints.
 
@@ -157,14 +160,14 @@ part of each path.
      - 350 ps
      - BUFx2_ASAP7_75t_R
      - 5 fF
-     - 532 ps
+     - 456 ps
    * - L2
      - ``l2_credit``, ``l2_drained`` in, ``l2_wr_*`` out
      - ``clk``
      - 500 ps
      - BUFx2_ASAP7_75t_R
      - 10 fF
-     - 382 ps
+     - 306 ps
    * - register port
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
      - ``reg_clk``
@@ -178,7 +181,7 @@ part of each path.
      - 1 ps
      - BUFx2_ASAP7_75t_R
      - 5 fF
-     - 881 ps (9,972 ps on chain 64)
+     - 805 ps (9,972 ps on chain 64)
    * - scan, ``shift``
      - ``scan_in``, ``scan_out``
      - both at 10 ns
@@ -195,7 +198,7 @@ output sees the load in the table. The L2 inputs go straight into registers at t
 the L2 outputs leave from registers there. The store and load requests are registered at the hub,
 at mid-height, and the load responses leave from registers at the bottom of the spine.
 
-``rst_n`` and ``reg_rst_n`` are bounded by 909 ps from their pins, regardless of clock latency,
+``rst_n`` and ``reg_rst_n`` are bounded by 833 ps from their pins, regardless of clock latency,
 and have no hold check. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in
 ``shift``.
 
@@ -287,7 +290,7 @@ Power
 -----
 
 Power is measured on the testbench's workload (one single-sector store per cycle spread over the
-four banks, threshold 0, every L2 credit back 8 edges after its write) at 909 ps, at the typical
+four banks, threshold 0, every L2 credit back 8 edges after its write) at 833 ps, at the typical
 corner. The partition counts each of its five SRAMs at 1.5 mW on top of the macro's view, and the
 top counts every partition copy at the partition's own figure. Both figures are therefore
 estimates, and they are given under Measured figures.
@@ -373,10 +376,10 @@ needs RC corners must extract the blocks again with its own rules.
 Measured figures
 ----------------
 
-The figures come from run 21: the sign-off command's release runs of both levels and the project's
-own checks (``make checks``) on the same layouts. A figure that rests on the SRAM model is an
-estimate, as given under Estimates. Every timing figure rests on the kit's one RC set, as given
-under Hand-off.
+The figures come from run 23 at 833 ps: the sign-off command's release runs of both levels and the
+project's own checks (``make checks``) on the same layouts. A figure that rests on the SRAM model
+is an estimate, as given under Estimates. Every timing figure rests on the kit's one RC set, as
+given under Hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -389,41 +392,39 @@ under Hand-off.
      - 90,890.6 um2, 12,829.1 um2
      - sign-off
    * - clock insertion from the ``clk`` pin, latest sink
-     - 513.0 ps SS, 397.2 ps TT, 337.3 ps FF (limit 600 ps)
+     - 490.5 ps SS, 381.3 ps TT, 324.5 ps FF (limit 600 ps)
      - ``make check-flat-clock``
    * - clock skew over every flop and SRAM clock pin, late-arrival spread
-     - 37.2 ps SS, 34.9 ps TT, 34.5 ps FF (limit 100 ps)
+     - 49.5 ps SS, 46.5 ps TT, 46.3 ps FF (limit 100 ps)
      - ``make check-flat-clock``
    * - clock skew over every pair of flop and SRAM clock pins, under OCV
-     - 71.6 ps SS, 59.2 ps TT, 53.5 ps FF (limit 100 ps)
+     - 80.4 ps SS, 67.9 ps TT, 62.9 ps FF (limit 100 ps)
      - ``make check-flat-clock``
    * - partition's insertion from its ``clk`` port, mean over its flops, no derate
-     - 165.0 ps SS, 131.6 ps TT, 114.5 ps FF; its SRAM clock pins 168.8, 134.1 and 116.5 ps
+     - 181.5 ps SS, 143.7 ps TT, 124.7 ps FF; its SRAM clock pins 187.3, 148.2 and 128.4 ps
      - partition clock model
-   * - mean clock arrival at each partition's registers from the ``clk`` pin, flat, with derates
-     - 460.5 to 462.8 ps SS
-     - ``make check-flat-timing``
    * - setup slack at SS and hold slack at FF, top alone with the port budgets
-     - +47.1 ps, +12.7 ps
+     - +20.1 ps, +12.3 ps
      - sign-off
    * - setup slack at SS and hold slack at FF, partition alone
-     - +31.1 ps, +12.6 ps
+     - +16.0 ps, +10.3 ps
      - sign-off
    * - flat timing across both levels, ``func`` and ``shift``
-     - setup +44.5 ps SS, hold +31.3 ps SS and +12.6 ps FF; every port leg within its budget
+     - setup +20.4 ps SS (+46.7 ps between registers), hold +31.4 ps SS and +12.3 ps FF; every
+       port leg within its budget and every input's early leg over its minimum
      - ``make check-flat-timing``
    * - static drop, partition
-     - 0.29% VDD, 0.31% VSS (limit 1.0%)
+     - 0.32% VDD, 0.33% VSS (limit 1.0%)
      - ``make check-ir``
    * - static drop, top
-     - 0.64% VDD, 0.54% VSS (limit 2.0%)
+     - 0.69% VDD, 0.66% VSS (limit 2.0%)
      - ``make check-ir``
    * - static drop, both levels
-     - 0.93% VDD, 0.85% VSS (limit 3%)
+     - 1.00% VDD, 0.99% VSS (limit 3%)
      - ``make check-ir``
-   * - power at TT on the workload, partition and slice
-     - 22.1 mW, 105.7 mW over the whole run (estimates); 25.1 mW and 123.1 mW in the workload
-       window, 12.4 mW and 53.5 mW with no traffic
+   * - power at TT on the workload at 833 ps, partition and slice
+     - 23.4 mW, 112.6 mW over the whole run (estimates); 26.9 mW and 132.5 mW in the workload
+       window, 12.9 mW and 56.3 mW with no traffic
      - sign-off; ``make power-breakdown``
    * - longest scan chain
      - 451 flops, 65 chains
@@ -434,22 +435,31 @@ under Hand-off.
 
 The insertion and skew of ``reg_clk`` and power at the slow and fast corners are not measured.
 
+The partition's port budgets at 833 ps are release 1.2's maximum budgets. The inputs now also carry
+a minimum (``rst_n``, ``cfg_clk_en`` and ``cfg_flush`` 10 ps, ``cfg_evict_thresh`` 110 ps,
+``scan_in`` 60 ps, every other input and every output 0), after the mean clock arrival at the
+partition's registers. Both are written in the partition's constraints and the hand-off's budget
+file.
+
 Releases
 --------
 
-Release 1.2 is the current release. Its function is release 1.1's, and every figure above is
-release 1.2's. Against release 1.1 the ports, outline, pins and budgets are unchanged. Inside
-each partition every SRAM macro is clocked through a clock gate of its own and the clock gates of
-the partition's tree take a strong SLVT cell, so the partition's layout, views and clock model are
-new, and so is the top's layout, which is balanced against that model.
+Release 2.0 is the current release, the 1.2 GHz grade of release 1.2's function. Every figure
+above is release 2.0's. Against release 1.2 the ports, outline, pins, RTL and maximum port budgets
+are unchanged. The core clock is 833 ps, the crossing and reset bounds follow it, and the
+partition's inputs have minimum budgets. Both levels were laid out again at 833 ps, so the
+partition's layout, views and clock model are new, and so is the top's layout, which is balanced
+against that model. The spine's clock gates take a strong SLVT cell.
 
 - Release 1.0 is commit feb67c7.
 - Release 1.1 is commit f043a32. It is release 1.0 with a functional ECO on the routed top that
   makes ``STATUS[3]`` a sticky flush done flag (interface specification, Flush). Its figures come
   from run 18.
-- Release 1.2 is commit 9ba7c22, and its figures come from run 21. Both levels pass sign-off at
-  the release bars and every project check passes.
+- Release 1.2 is commit 9ba7c22, the 1.1 GHz grade (909 ps), and its figures come from run 21.
+- Release 2.0 is commit 6e7d9e0, the 1.2 GHz grade (833 ps), and its figures come from run 23.
+  Both levels pass sign-off at the release bars and every project check passes.
 
-``make signoff`` at commit f043a32 rebuilds releases 1.0 and 1.1, from a clone with no lock folder
-beside it. An integrator who took release 1.1 replaces the partition's views, the top and the flat
-reports with release 1.2's, and keeps every pin and budget.
+``make signoff`` at commit f043a32 rebuilds releases 1.0 and 1.1, and at commit 9ba7c22 release
+1.2, each from a clone with no lock folder beside it. A block at 833 ps also runs at 909 ps, so an
+integrator who took release 1.2 can take release 2.0's views, top and flat reports at either clock,
+and keeps every pin and maximum budget.

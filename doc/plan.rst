@@ -1025,4 +1025,7 @@ behind one of the spine's gates, at 257.9 ps early at FF, while ``u_regs`` hangs
 at 321.2 ps, so the port path needed about 79 ps of delay; four hold buffers gave 77.5 ps. The
 cause is the port's reference, not the gate. At 833 ps the spine's insertion counts against the 600
 ps limit as before, and the gates' enables had 1.7 ps in the section above, so the gate is tried
-again, and the top's hold at FF on port paths is read at sign-off.
+again, and the top's hold at FF on port paths is read at sign-off. With the strong gate the spine registers'
+insertion at SS fell by about 45 ps (trial 2 against trial 0 of the grade), the flat insertion at
+SS came to 490.5 ps against 513.0 ps in release 1.2, the gates' enables kept over 50 ps of slack,
+and the top's sign-off read +12.3 ps of hold at FF in the release run. The gate stays.

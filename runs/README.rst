@@ -241,3 +241,34 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 0
      - 20,220 partition, 42,192 spine
      - release 1.2, clock gates in the partition's tree
+   * - grade trials 0 to 5
+     - both levels at 833 ps, six trial layouts to GDS; trial 5 signed off with ``--record``
+     - GDS, views and clock model; sign-off of trial 4 both levels, trial 5 partition and top
+       figures
+     - +16.0 partition, +20.1 top (trial 5, sign-off)
+     - 0
+     - +10.3 partition, +12.3 top (trial 5, sign-off)
+     - 0
+     - 0
+     - 20,259 partition, 42,961 spine (trial 5)
+     - release 2.0, the 1.2 GHz grade (trials)
+   * - 22
+     - both levels at 833 ps, one uninterrupted ``make signoff`` of a clean clone at 1c406e2
+     - GDS, both sign-offs at the release bars, checks 7 of 8 and ``make cells`` failed
+     - +16.0 partition, +20.1 top (sign-off), +20.4 flat
+     - 0
+     - +10.3 partition, +12.3 top (sign-off), +12.3 flat (FF)
+     - 0
+     - 0
+     - 20,259 partition, 42,961 spine
+     - release 2.0, the 1.2 GHz grade
+   * - 23
+     - both levels at 833 ps, one uninterrupted ``make signoff`` of a clean clone at 6e7d9e0
+     - GDS, both sign-offs at the release bars, checks 8 of 8, hand-off
+     - +16.0 partition, +20.1 top (sign-off), +20.4 flat
+     - 0
+     - +10.3 partition, +12.3 top (sign-off), +12.3 flat (FF)
+     - 0
+     - 0
+     - 20,259 partition, 42,961 spine
+     - release 2.0, the 1.2 GHz grade
