@@ -7,7 +7,8 @@ proc ps {seconds} {
   format %.1f [sta::time_sta_ui $seconds]
 }
 
-# Early and late arrival at a pin of what the rising core clock launches, in ps.
+# Early and late arrival at a pin of what the rising core clock launches, in ps,
+# then the late arrival of each edge (empty where the edge does not arrive).
 proc arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp {\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text _ rise_early rise_late fall_early fall_late]} {
@@ -15,13 +16,17 @@ proc arrival {pin} {
   }
   set early {}
   set late {}
+  set edges {}
   foreach {first last} [list $rise_early $rise_late $fall_early $fall_late] {
     if {$first ne "---"} {
       lappend early $first
       lappend late $last
+      lappend edges $last
+    } else {
+      lappend edges {}
     }
   }
-  list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+  list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] {*}$edges
 }
 
 # CLOCKED REGISTERS
@@ -129,7 +134,7 @@ if {$::env(FLAT_BLOCK) ne ""} {
       set setup 1e9
       set longest ""
       foreach leaf $leaves {
-        lassign [arrival $leaf] early late
+        lassign [arrival $leaf] early late rise_late fall_late
         if {$late eq ""} {
           continue
         }
@@ -140,7 +145,15 @@ if {$::env(FLAT_BLOCK) ne ""} {
         if {$direction eq "input"} {
           set this [expr {$late - $mean}]
         } else {
-          set this [expr {$mean + $period - $uncertainty - ($late + $slack)}]
+          # An output's required time is taken edge by edge, since the latest
+          # arrival and the worst slack can belong to different edges.
+          set this -1e9
+          foreach edge {rise fall} edge_late [list $rise_late $fall_late] {
+            set edge_slack [get_property $leaf slack_max_$edge]
+            if {$edge_late ne "" && [string is double -strict $edge_slack] && $edge_slack < 1e20} {
+              set this [expr {max($this, $mean + $period - $uncertainty - ($edge_late + $edge_slack))}]
+            }
+          }
         }
         if {$this > $leg} {
           set leg $this
