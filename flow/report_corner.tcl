@@ -2,10 +2,13 @@ foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(REPORT_ODB)
+
+# The constraints pick each port's reference register by its clock arrival, so
+# the parasitics go in first, as in sign-off.
+read_spef $::env(REPORT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(REPORT_SPEF)
 
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
