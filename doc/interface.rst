@@ -438,9 +438,24 @@ Requests that meet
    * - register access cut by ``reg_rst_n``
      - carried out if it had reached the core, else dropped
 
+Order and timing left free
+--------------------------
+
+Beyond the rules above, the slice schedules its own work, and a test must not depend on the
+following:
+
+- When a dirty sector is sent to L2 ahead of a flush or a drain, and how long its eviction waits
+  behind merges and loads. Every dirty byte still reaches L2 before the flush ends or the bank
+  goes off.
+- How much later than edge ``n+6`` a load is answered while stores, merges, evictions or L2 writes
+  are in flight. The bound of ``n+6`` or ``n+7`` during a flush holds only for a load of another
+  sector than the one being sent. A load of that sector is answered at edge ``n+6`` or later.
+
 Revision notes
 --------------
 
 - Release 2.0 adds the 1.2 GHz grade: ``clk`` at 833 ps in ``func``. The ports, registers,
   latencies in cycles, the I/O budgets in ns, ``reg_clk`` and the shift clock are those of release
   1.2, which stays the 1.1 GHz grade at 909 ps.
+- Release 2.1 adds the section "Order and timing left free", which gathers freedoms that the
+  sections on the load and L2 write links already gave. No port behaviour changes.
