@@ -272,3 +272,35 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 0
      - 20,259 partition, 42,961 spine
      - release 2.0, the 1.2 GHz grade
+   * - 24
+     - both levels at 909 ps, one uninterrupted ``make signoff`` of a clean clone at 9ba7c22 with no
+       lock folder beside it
+     - GDS, both sign-offs at the release bars, checks 8 of 8, hand-off
+     - +31.1 partition, +47.1 top (sign-off), +44.5 flat
+     - 0
+     - +12.6 partition, +12.7 top (sign-off), +12.6 flat (FF)
+     - 0
+     - 0
+     - 20,220 partition, 42,192 spine
+     - release 2.1, the rebuild of release 1.2
+   * - 25
+     - both levels at 833 ps, ``make signoff`` of a clean clone at a1f74c8, stopped after the
+       partition's sign-off
+     - GDS of the partition, its sign-off failed on ``gatesim`` (random start values)
+     - +16.0 partition (sign-off)
+     - 0
+     - +10.3 partition (sign-off)
+     - 0
+     - 0
+     - 20,259 partition
+     - release 2.1, the ordering mutants at the top level
+   * - 26
+     - both levels at 833 ps, one uninterrupted ``make signoff`` of a clean clone at 8309a1c
+     - GDS, both sign-offs at the release bars, checks 8 of 8, hand-off
+     - +16.0 partition, +20.1 top (sign-off), +20.4 flat
+     - 0
+     - +10.3 partition, +12.3 top (sign-off), +12.3 flat (FF)
+     - 0
+     - 0
+     - 20,259 partition, 42,961 spine
+     - release 2.1, the ordering mutants at the top level
