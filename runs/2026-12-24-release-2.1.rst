@@ -44,15 +44,15 @@ every store after it changed (edge 689: bank lanes ``41b5`` at 909 ps, ``5555`` 
 catch at 909 ps was the luck of that stream, and it left with it. Nothing on the core side is timed
 in ns: the clock phases, the watchdog, ``step`` and the reset pulses all scale with the period.
 
-The bench now keeps two generators. The drivers and the credit returns draw from one, and the
-test sequences from the other, so the traffic on each core edge depends only on the seed and on
-the slice's own handshakes. The second random run's ``EVICT_THRESH`` write, which came in the
-middle of its traffic, now runs beside a fixed 1,600 core edges of traffic, where the traffic
-used to stop for no edge and go on for 1,500 edges after the acknowledge. The locked cases still take their next step when a register access
-ends, and a register write still lands inside the slice on an edge set by the ratio of the clocks,
-both of which cross from ``reg_clk``. After the change the two periods give the same transfers in
-``flush_traffic`` up to edge 1,061, where the ``FLUSH`` write, requested at edge 1,049 or 1,073,
-starts to refuse stores.
+The bench now keeps two generators. The drivers and the credit returns draw from one, and the test
+sequences from the other, so the traffic on each core edge depends only on the seed and on the
+slice's own handshakes. The second random run's ``EVICT_THRESH`` write, which came in the middle of
+its traffic, now runs beside a fixed 1,600 core edges of traffic, where the traffic used to go on
+for 1,500 edges after the acknowledge. The locked cases still take their next step when a register
+access ends, and a register write still lands inside the slice on an edge set by the ratio of the
+clocks, both of which cross from ``reg_clk``. After the change the two periods give the same
+transfers in ``flush_traffic`` up to edge 1,061, where the ``FLUSH`` write, requested at edge 1,049
+or 1,073, starts to refuse stores.
 
 Top-level cases for 23 and 29
 -----------------------------
@@ -292,11 +292,11 @@ on the capturing clock make up the difference:
      - +20.1
 
 Moving one setting at a time from the report's to sign-off's: the parasitics read before the
-constraints moved the slack to +23.4 ps (another pick, 449.5 ps), sign-off's own extraction then
-to +20.1 ps (-3.3 ps, its capacitance is about 11% lower per net and its pick differs), and sign-off's
+constraints moved the slack to +23.4 ps (another pick, 449.5 ps), sign-off's own extraction then to
++20.1 ps (-3.3 ps, its capacitance is about 11% lower per net and its pick differs), and sign-off's
 copies of the libraries by nothing. Derates, uncertainty, propagated clocks, the driving cell and
-the partition views are the same in both. So the report was not pessimistic by design, and its
-pick could as well have been optimistic. The report script now reads the parasitics before the
+the partition views are the same in both. So the report was not pessimistic by design, and its pick
+could as well have been optimistic. The report script now reads the parasitics before the
 constraints. Note that the flow's repair steps read the constraints with estimated wires, so they
 may still time some inputs against another reference register than sign-off does.
 
@@ -378,15 +378,15 @@ Run 26: the release run
 -----------------------
 
 ``make signoff NUM_CORES=8 RUN=26`` of a clean clone at commit 8309a1c began at 17:09 and ended at
-18:53 with exit status 0. ``make handoff`` then gathered 27 views and the manifest, none missing or stale. Both levels came out
-with the same final DEFs as run 23, byte for byte, so every layout, timing, power and drop figure
-is release 2.0's. Both sign-offs ran at the release bars:
+18:53 with exit status 0. ``make handoff`` then gathered 27 views and the manifest, none missing or
+stale. Both levels came out with the same final DEFs as run 23, byte for byte, so every layout,
+timing, power and drop figure is release 2.0's. Both sign-offs ran at the release bars:
 
 - ``smu_bank``: SIGNOFF PASS, 29 checks. Setup +16.0 ps (SS), hold +10.3 ps (FF), power 23.37 mW,
   as in run 23. Mutants 29 of 30 and 17 of 20; 19, 96, 98 and 108 survive, and 29 is caught in
   ``test=ordering``.
-- ``buchu_smu``: SIGNOFF PASS, 30 checks, ``record`` 21 of 21. Setup +20.1 ps (SS), hold +12.3 ps (FF),
-  power 112.59 mW, as in run 23. Mutants 30 of 30 and 19 of 20; 97 survives, 23 is caught in
+- ``buchu_smu``: SIGNOFF PASS, 30 checks, ``record`` 21 of 21. Setup +20.1 ps (SS), hold +12.3 ps
+  (FF), power 112.59 mW, as in run 23. Mutants 30 of 30 and 19 of 20; 97 survives, 23 is caught in
   ``test=ordering`` and 95 in ``test=latency``, and 6 and 14 were set aside by the sign-off's rule.
 
 ``make checks`` passed 8 of 8:
@@ -410,8 +410,9 @@ The partition's moved the other way, from +12.6 to +9.4 ps against the sign-off'
 the paths behind that 6.6 ps were not read.
 
 The sign-off's ``bench`` and ``gatesim`` checks took longer than in run 23 (partition 1,252 and
-1,877 s against 426 and 513 s), most of it in building the bench, whose main task now holds four
-more cases. The RTL runs themselves took 5.2 s together.
+1,877 s against 426 and 513 s). We did not measure where that time went. The RTL runs themselves
+took 5.2 s together, so most of it is outside the simulations, in building the benches or in the
+other runs of the machine.
 
 Mutants before and after
 ------------------------
