@@ -411,8 +411,7 @@ the paths behind that 6.6 ps were not read.
 
 The sign-off's ``bench`` and ``gatesim`` checks took longer than in run 23 (partition 1,252 and
 1,877 s against 426 and 513 s). We did not measure where that time went. The RTL runs themselves
-took 5.2 s together, so most of it is outside the simulations, in building the benches or in the
-other runs of the machine.
+took 5.2 s together, so most of it is outside the simulations.
 
 Mutants before and after
 ------------------------
