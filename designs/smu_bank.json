@@ -57,6 +57,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=registers",
+      "+test=dirty_limit",
       "+test=flush_disable +case=flush_traffic +seed=7"
     ]
   },
