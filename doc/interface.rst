@@ -209,9 +209,14 @@ later one before a flush ends, and before its bank goes off.
 
 ``EVICT_THRESH`` sets how many dirty sectors a bank may keep. When a merged sector is written into
 the bank, it is also sent to L2 if the bank's count of dirty sectors is at or above
-``EVICT_THRESH``, and kept dirty otherwise. Dirty sectors leave during a flush or a drain, and may
+``EVICT_THRESH``, and kept dirty otherwise. It is kept dirty as well while two sectors of the
+bank already wait to be sent. Dirty sectors leave during a flush or a drain, and may
 leave earlier. Which dirty sector leaves when, and the order of writes from different banks, is
 free. With ``EVICT_THRESH`` at 0, its reset value, the link carries plain write-through.
+
+A bank holds at most 256 dirty sectors. At ``EVICT_THRESH`` 256 a merged sector is therefore sent
+only while every row of its bank is dirty, and above 256 (the field takes values up to 511) no
+merged sector is sent on its own and dirty sectors leave only during a flush or a drain.
 
 Throughput
 ----------
@@ -249,7 +254,7 @@ writes.
      - ``EVICT_THRESH``
      - read, write
      - 0
-     - ``[8:0]`` threshold, 0 to 256
+     - ``[8:0]`` threshold, 0 to 511 (above 256, nothing is sent ahead of a flush or a drain)
    * - ``0x0004``
      - ``FLUSH``
      - write 1 to start, read
@@ -323,6 +328,14 @@ A draining bank holds the flush until its drain has ended. A store with a lane f
 waits at the hub until the walk ends, so it holds the flush until its bytes have been sent. When
 ``FLUSH`` reads 0, every byte written by a store accepted before the ``FLUSH`` write has reached
 L2, and the L2 image of every written byte equals the last value stored to it.
+
+Loads do not hold a flush back. Let ``N`` be the largest number of sectors that one bank holds
+dirty or is still to merge from stores accepted before the ``FLUSH`` write. While no bank drains
+and L2 returns each credit within 8 cycles, a ``FLUSH`` read whose ``reg_req`` rises
+``20 * N + 200`` cycles of ``clk`` or more after the rise of ``reg_req`` for the ``FLUSH`` write
+reads 0, however many loads the LSU presents. An eviction that has waited 16 cycles behind loads
+takes the bank's SRAM port ahead of them, so a bank sends at least one dirty sector every 20
+cycles, and the constant covers the register crossings at both ends.
 
 A flush written during the init walk after ``rst_n`` ends at once, because every bank walks and no
 store can have been accepted since the reset. ``FLUSH`` reads 0 at the next read, and the ready
@@ -446,7 +459,7 @@ following:
 
 - When a dirty sector is sent to L2 ahead of a flush or a drain, and how long its eviction waits
   behind merges and loads. Every dirty byte still reaches L2 before the flush ends or the bank
-  goes off.
+  goes off, and a flush ends within the bound given in section Flush.
 - How much later than edge ``n+6`` a load is answered while stores, merges, evictions or L2 writes
   are in flight. The bound of ``n+6`` or ``n+7`` during a flush holds only for a load of another
   sector than the one being sent. A load of that sector is answered at edge ``n+6`` or later.
@@ -459,3 +472,5 @@ Revision notes
   1.2, which stays the 1.1 GHz grade at 909 ps.
 - Release 2.1 adds the section "Order and timing left free", which gathers freedoms that the
   sections on the load and L2 write links already gave. No port behaviour changes.
+- Release 2.2 states what ``EVICT_THRESH`` does at 256 and above, and gives the bound on a flush
+  under a load stream. Both describe the release 2.1 RTL, which is unchanged.
