@@ -10,7 +10,7 @@ include scripts/checks.mk
 SIGNOFF := signoff
 
 .PHONY: all bank-synth bank-floorplan bank-gpl bank-place bank-timing bank-picture bank-check \
-  bank-equiv ci-bank clean-bank ci bench model FORCE
+  bank-equiv ci-bank clean-bank ci bench model proof FORCE
 
 all: bank-place top-synth
 
@@ -210,6 +210,14 @@ bench:
 # PROTOCOL MODELS
 model:
 	model/protocol/run.sh
+
+# FORMAL PROOF
+# Mutant 19 of the partition, proved unreachable at the top for each bank.
+PROOF_SBY ?= formal/mutant19.sby
+PROOF_TIMEOUT ?= 1800
+
+proof:
+	PROOF_TIMEOUT=$(PROOF_TIMEOUT) PROOF_JOBS=$(NUM_CORES) formal/run.sh $(PROOF_SBY)
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: the partition to GDS, its views and its sign-off, then the
