@@ -214,7 +214,7 @@ model:
 # FORMAL PROOF
 # Mutant 19 of the partition, proved unreachable at the top for each bank.
 PROOF_SBY ?= formal/mutant19.sby
-PROOF_TIMEOUT ?= 1800
+PROOF_TIMEOUT ?= 3600
 
 proof:
 	PROOF_TIMEOUT=$(PROOF_TIMEOUT) PROOF_JOBS=$(NUM_CORES) formal/run.sh $(PROOF_SBY)

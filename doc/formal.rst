@@ -78,32 +78,42 @@ so only its registers are cut.
 Results
 ~~~~~~~
 
-``make proof`` from a clean clone at commit 49a3688 proved every task with ``abc pdr`` in 214 s
-of wall time, the four tasks side by side. Each engine log ends ``Property proved`` and each task
-``DONE (PASS, rc=0)``.
+``make proof`` proved every task with ``abc pdr`` in two runs, each from a clean clone, the four
+tasks side by side. The first ran at commit 49a3688 and took 214 s of wall time, and the second ran
+at commit 900e44f, whose proof files are the same, and took 1,664 s. Each engine log ends
+``Property proved`` and each task ``DONE (PASS, rc=0)``.
 
 .. list-table::
    :header-rows: 1
 
    * - task
      - verdict
-     - time (s)
+     - time at 49a3688 (s)
+     - time at 900e44f (s)
    * - ``bank0``
      - PASS
      - 94
+     - 148
    * - ``bank1``
      - PASS
      - 49
+     - 679
    * - ``bank2``
      - PASS
      - 213
+     - 27
    * - ``bank3``
      - PASS
      - 45
+     - 1,663
 
-The time of a task varies from run to run, so the limit is set well above these. The target was
-seen to fail on each of these inputs, the bad checkers and scripts being copies outside the
-repository that ``PROOF_SBY`` named. Every task of the first three failed.
+Both runs gave each task the same AIGER model, so the spread comes from ``abc pdr`` itself. Two
+runs of it side by side on the ``bank3`` model parted after a few frames, and neither ended within
+240 s. The limit of 3,600 s is about twice the slowest task seen, and a slower run fails as
+undecided.
+
+The target was seen to fail on each of these inputs, the bad checkers and scripts being copies
+outside the repository that ``PROOF_SBY`` named. Every task of the first three failed.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +152,6 @@ Running
 
 ``make proof`` runs the tasks ``NUM_CORES`` at a time, with work in ``build/formal``. It fails
 unless every task ends ``DONE (PASS, rc=0)``, so a counterexample, an undecided task, an error, a
-missing tool or a run longer than ``PROOF_TIMEOUT`` (1,800 s) fails it. It needs sby and a Yosys
+missing tool or a run longer than ``PROOF_TIMEOUT`` (3,600 s) fails it. It needs sby and a Yosys
 with read_slang. Yosys and yosys-abc are installed with apt when missing, and sby has no Debian
 package. The proof is run outside CI and is not part of ``make checks``.

@@ -6,7 +6,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 sby_file=${1:-$here/mutant19.sby}
-limit=${PROOF_TIMEOUT:-1800}
+limit=${PROOF_TIMEOUT:-3600}
 jobs=${PROOF_JOBS:-4}
 build=${BUILD_DIR:-$here/../build/formal}
 mkdir -p "$build" && build=$(cd "$build" && pwd)
