@@ -32,7 +32,8 @@ The model is ``buchu_smu`` read from ``rtl/`` as it stands. It assumes the funct
 other input, ``reg_clk`` and ``reg_rst_n`` included, is free at every step, and the two clocks
 may interleave in any order. The kit's clock gate ``ICGx1_ASAP7_75t_R`` is taken by its function,
 a latch that is open while ``CLK`` is low and an AND gate, because the kit's own model of the cell
-is built on primitives that Yosys cannot read.
+is built on primitives that Yosys cannot read. The function is that of the SLVT gate's model in
+``model/``, which the gate-level checks use, so the proof keeps no copy of it.
 
 The Yosys script in ``formal/mutant19.sby`` makes the cuts with ``cutpoint``, which removes a
 block and drives each of its outputs from a free value that can change at every step. One task

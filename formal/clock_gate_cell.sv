@@ -1,4 +1,4 @@
-// Function of the kit's RVT clock gate, whose own model is built on primitives that the prover cannot read.
+// RVT clock gate of the partition's RTL, taken by the function of the SLVT gate's model.
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
@@ -6,13 +6,7 @@ module ICGx1_ASAP7_75t_R (
   input  logic CLK
 );
 
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK)
-      enable_latch = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latch;
+  // The kit's own model of this cell is built on primitives that the prover cannot read.
+  ICGx8DC_ASAP7_75t_SL u_cell (.*);
 
 endmodule
