@@ -1,7 +1,7 @@
 Buchu-SMU integration notes
 ===========================
 
-Buchu-SMU is delivered as one hard block, ``buchu_smu``, built in ASAP7. Release 2.1 is the
+Buchu-SMU is delivered as one hard block, ``buchu_smu``, built in ASAP7. Release 2.2 is the
 1.2 GHz grade, with an 833 ps core clock; release 1.2 is the 1.1 GHz grade (909 ps) of the same
 function.
 Four copies of the hardened partition ``smu_bank`` sit in two rows on either side of a vertical
@@ -11,7 +11,7 @@ structure in the Buchu-SMU implementation plan. These notes cover what the chip 
 must provide and what the hand-off holds.
 
 Every figure that a new layout can change is kept in the table under Measured figures, with the
-run that gave it. The figures are those of run 26, the release run of release 2.1, whose layouts
+run that gave it. The figures are those of run 27, the release run of release 2.2, whose layouts
 are byte for byte those of run 23, the release run of release 2.0.
 
 Outline and pins
@@ -377,7 +377,7 @@ needs RC corners must extract the blocks again with its own rules.
 Measured figures
 ----------------
 
-The figures come from run 26 at 833 ps: the sign-off command's release runs of both levels and the
+The figures come from run 27 at 833 ps: the sign-off command's release runs of both levels and the
 project's own checks (``make checks``) on the same layouts. A figure that rests on the SRAM model
 is an estimate, as given under Estimates. Every timing figure rests on the kit's one RC set, as
 given under Hand-off.
@@ -445,9 +445,9 @@ file.
 Releases
 --------
 
-Release 2.1 is the current release. It is release 2.0's design and layouts with a stronger
+Release 2.2 is the current release. It is release 2.0's design and layouts with a stronger
 top-level testbench, so every view of the hand-off is release 2.0's and every figure above holds
-for both. Release 2.0 is the 1.2 GHz grade of release 1.2's function. Against release 1.2 the ports, outline, pins, RTL and maximum port budgets
+for releases 2.0 to 2.2. Release 2.0 is the 1.2 GHz grade of release 1.2's function. Against release 1.2 the ports, outline, pins, RTL and maximum port budgets
 are unchanged. The core clock is 833 ps, the crossing and reset bounds follow it, and the
 partition's inputs have minimum budgets. Both levels were laid out again at 833 ps, so the
 partition's layout, views and clock model are new, and so is the top's layout, which is balanced
@@ -463,9 +463,13 @@ against that model. The spine's clock gates take a strong SLVT cell.
 - Release 2.1 is commit 8309a1c, release 2.0 with a top-level testbench that catches the ordering
   faults that only unit benches saw before, and its figures come from run 26. The interface
   specification gains the section "Order and timing left free", and no pin behaviour changes.
+- Release 2.2 is commit bbd384f, release 2.1 with a bench that reaches the dirty-row limit, and its
+  figures come from run 27. The interface specification states what ``EVICT_THRESH`` does at 256
+  and above and bounds a flush under a load stream (section Flush). Both describe the unchanged
+  RTL.
 
-``make signoff`` at commit f043a32 rebuilds releases 1.0 and 1.1, and at commit 9ba7c22 release
-1.2, each from a clone with no lock folder beside it. At commits 6e7d9e0 and 8309a1c it rebuilds
-releases 2.0 and 2.1. A block at 833 ps also runs at 909 ps, so an integrator who took release 1.2
-can take release 2.1's views, top and flat reports at either clock, and keeps every pin and maximum
-budget.
+``make signoff`` at commit f043a32 rebuilds releases 1.0 and 1.1, and at commit 9ba7c22 release 1.2,
+each from a clone with no lock folder beside it. At commits 6e7d9e0, 8309a1c and bbd384f it rebuilds
+releases 2.0, 2.1 and 2.2. A block at 833 ps also runs at 909 ps, so an integrator who took release
+1.2 can take release 2.2's views, top and flat reports at either clock, and keeps every pin and
+maximum budget.

@@ -304,3 +304,13 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 0
      - 20,259 partition, 42,961 spine
      - release 2.1, the ordering mutants at the top level
+   * - 27
+     - both levels at 833 ps, one uninterrupted ``make signoff`` of a clean clone at bbd384f
+     - GDS, both sign-offs at the release bars, checks 8 of 8, hand-off
+     - +16.0 partition, +20.1 top (sign-off), +20.4 flat
+     - 0
+     - +10.3 partition, +12.3 top (sign-off), +12.3 flat (FF)
+     - 0
+     - 0
+     - 20,259 partition, 42,961 spine
+     - release 2.2, the dirty-row limit, flush progress and the bench's build time
