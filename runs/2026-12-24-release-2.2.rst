@@ -198,11 +198,12 @@ failed task or a run past ``PROOF_TIMEOUT`` (3,600 s).
      - ``proof: FAIL, sby is missing and no apt package gives it``
      - exit 2
 
-The model given to the prover was byte for byte the same in both clean runs, so the spread in time
-comes from the prover. A run can still reach the limit and fail as undecided, and the limit was
-raised from 1,800 to 3,600 s for that reason. The bad inputs were copies in a scratch folder named
-with ``PROOF_SBY``. The last four rows were run before the limit was raised and before the RVT clock
-gate took the SLVT gate's model, on proof files that are otherwise those of this release.
+The model given to the prover was byte for byte the same in the two clean runs before the change, so
+the spread in time comes from the prover. A run can still reach the limit and fail as undecided, and
+the limit was raised from 1,800 to 3,600 s for that reason. The bad inputs were copies in a scratch
+folder named with ``PROOF_SBY``. The rows below the first two were run before the limit was raised
+and before the RVT clock gate took the SLVT gate's model, on proof files that are otherwise those of
+this release.
 
 The bench's build time
 ----------------------
@@ -377,7 +378,8 @@ status 0), then ``make handoff`` (27 views and the manifest, none missing or sta
 give SIGNOFF PASS at the release bars (``smu_bank`` 29 checks, record 20 of 20, and ``buchu_smu`` 30
 checks, record 21 of 21), and ``make checks`` passes 8 of 8. The final DEFs of both levels are byte
 for byte those of run 26, and so are the sign-off figures and the logs of every project check apart
-from paths and times.
+from paths and times. Commit 5517fe9, after the release commit, changes only the proof's clock gate,
+which no step of ``make signoff`` reads.
 
 .. list-table:: Run 26 (release 2.1) against run 27 (release 2.2)
    :header-rows: 1
