@@ -96,15 +96,15 @@ reason = "core reset pin, asserted asynchronously and released through the two-f
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_rst.u_reg_sync.stage1", "u_rst.u_reg_sync.stage2"]
+to = ["u_rst.u_reg_sync.stage1", "u_rst.u_reg_sync.stage2", "u_rst.u_handshake_sync.stage1", "u_rst.u_handshake_sync.stage2"]
 modes = ["func"]
-reason = "register port reset pin, asserted asynchronously and released through the two-flop reset synchronizer"
+reason = "register port reset pin, asserted asynchronously and released through two-flop reset synchronizers, one on reg_clk for the port side and one on clk for the core side of the register handshake"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the synchronizer output is asserted at once and used as a synchronous reset and to gate the ready outputs, so that no transfer completes while rst_n is low; a register that sees it fall between edges is held in reset from the next edge on, and the release is synchronous"
+reason = "the synchronizer output is asserted at once and used as a synchronous reset of the core's configuration, flags and datapath and to gate the ready outputs, so that no transfer completes while rst_n is low; a register that sees it fall between edges is held in reset from the next edge on, and the release is synchronous; it resets no part of the register handshake that reg_clk sees, whose request synchronizer, acknowledge and read data are reset by reg_rst_n alone, and a new access waits for the registered reset tree, which is asserted one edge later and synchronously, so an access in flight is acknowledged once"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -114,10 +114,10 @@ reason = "request and acknowledge of the four-phase register handshake, each thr
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.addr_port", "u_regs.we_port", "u_regs.wdata_port"]
-reason = "address, direction and data are registered on reg_clk before the request rises and held until the acknowledge falls; the core samples them only after the synchronized request"
+reason = "address, direction and data are registered on reg_clk before the request rises, by the same term that raises req_port and never by the reset, and held until the acknowledge falls; the core samples them only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_core"]
 to = ["u_regs.reg_rdata"]
-reason = "read data is held by the core until the request falls; reg_rdata loads only when the synchronized acknowledge rises"
+reason = "read data loads with the acknowledge and is held by the core until the request falls, also across a reset of rst_n alone, since only reg_rst_n resets it; reg_rdata loads only when the synchronized acknowledge rises"
