@@ -83,8 +83,9 @@ First review
        freezes the walk and the whole slice stays not ready.
      - high
      - A per-bank state (active, draining, off, walking) on the ungated clock. New work is
-       diverted at the hub, work in flight finishes, the bank is flushed and then gated. An off
-       or walking bank counts as finished for the ready gating.
+       diverted at the hub, work in flight finishes, the bank is flushed and then gated. A disable
+       during the init walk lets the walk finish, the ready outputs rise at its end as usual, and
+       the bank then drains and goes off.
      - bench ``flush_disable``, cases ``disable_busy_bank`` (loads of bank 2 around its disable
        write), ``disable_load_order`` (loads waiting in the bank as it starts to drain) and
        ``disable_init_walk``; message model ``every load answered``. Neither bench case confirms

@@ -211,16 +211,17 @@ Resets
 ------
 
 ``rst_n`` belongs to ``clk`` and ``reg_rst_n`` to ``reg_clk``. Both are asserted asynchronously
-and released through a two-flop synchronizer. ``rst_n`` lowers the ready outputs at once, and the
+and released through two-flop synchronizers, and ``reg_rst_n`` also resets the core side of the
+register handshake through a synchronizer on ``clk``. ``rst_n`` lowers the ready outputs at once, and the
 core then takes the reset synchronously from the synchronizer, through one more registered stage
 to the spine and the partitions. The clocks must therefore run while the resets are low.
 
 We expect the chip to start the slice as follows:
 
 #. Lower ``rst_n`` and ``reg_rst_n`` with both clocks running. ``reg_rst_n`` stays low for at
-   least 4 ``reg_clk`` cycles and ``reg_req`` is low meanwhile. The specification sets no minimum
-   for ``rst_n``, and the testbench holds it for 4 to 24 core edges, so no shorter pulse has been
-   simulated.
+   least 4 ``reg_clk`` cycles and ``reg_req`` is low meanwhile. A pulse of any width on ``rst_n``
+   is a full reset. The testbench holds it for 1 to 24 core edges, so no pulse shorter than a core
+   cycle has been simulated.
 #. Release the resets in either order. Each can also be applied alone later.
 #. After ``rst_n`` rises, every bank clears its 256 rows. ``lsu_st_ready`` and ``lsu_ld_ready``
    stay low and rise 256 to 320 cycles after the release, and ``STATUS[0]`` reads 1 until then.
@@ -235,15 +236,16 @@ while ``l2_drained`` has not been seen high since the last reset.
 
 A core reset alone loses every sector, every load in flight and every dirty byte, and loads in
 flight get no response. A register access raised while ``rst_n`` is low is acknowledged after the
-reset and then carried out. ``reg_rst_n`` alone leaves the configuration and the core running.
+reset and then carried out, and one in flight when ``rst_n`` falls is carried out and acknowledged
+once. ``reg_rst_n`` alone leaves the configuration and the core running.
 
 Test
 ----
 
 Both levels have full scan. ``scan_en`` is the shift enable, the test enable of every clock gate
-and the signal that holds the SRAM chip enables off during shift. ``test_mode`` bypasses the two
+and the signal that holds the SRAM chip enables off during shift. ``test_mode`` bypasses the three
 reset synchronizers, so in test ``rst_n`` and ``reg_rst_n`` reach the registers straight from
-their pins. The four synchronizer flops are the only flops off the chains, and the SRAMs are not
+their pins. The six synchronizer flops are the only flops off the chains, and the SRAMs are not
 tested by scan.
 
 .. list-table::

@@ -159,8 +159,12 @@ Load link
 ---------
 
 A load is transferred at a rising edge where ``lsu_ld_valid`` and ``lsu_ld_ready`` are both high,
-and the LSU holds a request until it is transferred. ``lsu_ld_ready`` can be low while the bank's
-response queue (4 entries) is full, and for single cycles that let a late response out.
+and the LSU holds a request until it is transferred. Apart from the resets and the init walk
+(section Resets), ``lsu_ld_ready`` is low while two accepted loads wait at the hub, and for single
+cycles that let a late response out. A load waits while its bank owes 4 responses (the bank's
+response queue is full), while an older store still has lanes for its bank, while its bank walks,
+or, for a draining or off bank, until the bank's earlier loads are answered. A stream of loads
+that meets none of these is not held.
 
 Every accepted load is answered exactly once on ``lsu_ldr_*``, with its tag. The LSU never
 back-pressures a response. The slice does not interpret tags, so the LSU keeps a tag unique among
@@ -198,7 +202,7 @@ Each cycle with ``l2_credit`` high returns one credit.
 - A credit returned at that same edge is ignored as well, because ``l2_drained`` high means that
   no return is pending. The count starts at exactly 16 and ``STATUS[2]`` stays 0.
 - A credit returned while the slice holds 16 sets the credit error flag (``STATUS[2]``) and is
-  ignored.
+  ignored. A credit returned at the edge at which a write leaves may be counted instead.
 - With no credit the slice sends nothing. Stores are still accepted, and their sectors stay dirty
   until credits return.
 
@@ -207,12 +211,13 @@ A byte value is sent only if no later value of that byte has been sent before it
 back to an older value. Every byte that a store writes reaches L2 with that store's value or a
 later one before a flush ends, and before its bank goes off.
 
-``EVICT_THRESH`` sets how many dirty sectors a bank may keep. When a merged sector is written into
-the bank, it is also sent to L2 if the bank's count of dirty sectors is at or above
-``EVICT_THRESH``, and kept dirty otherwise. It is kept dirty as well while two sectors of the
-bank already wait to be sent. Dirty sectors leave during a flush or a drain, and may
-leave earlier. Which dirty sector leaves when, and the order of writes from different banks, is
-free. With ``EVICT_THRESH`` at 0, its reset value, the link carries plain write-through.
+``EVICT_THRESH`` keeps a bank below that many dirty sectors. When a merged sector is written into
+the bank and the bank's count of dirty sectors, that sector included, is at or above
+``EVICT_THRESH``, that sector or another dirty sector of the bank is sent to L2. The bank goes on
+sending until its count is below ``EVICT_THRESH``. A merged sector is kept dirty while two sectors
+of the bank already wait to be sent. Dirty sectors leave during a flush or a drain, and may leave
+earlier. Which dirty sector leaves when, and the order of writes from different banks, is free.
+With ``EVICT_THRESH`` at 0, its reset value, the link carries plain write-through.
 
 A bank holds at most 256 dirty sectors. At ``EVICT_THRESH`` 256 a merged sector is therefore sent
 only while every row of its bank is dirty, and above 256 (the field takes values up to 511) no
@@ -271,7 +276,8 @@ writes.
      - 0
      - ``[0]`` init walk after ``rst_n`` running, ``[1]`` flush running, ``[2]`` L2 credit error
        (write 1 clears), ``[3]`` flush done (write 1 clears), ``[7:4]`` dropped-store flag of each
-       bank (write 1 clears), ``[9+2b:8+2b]`` state of bank ``b``
+       bank (write 1 clears), ``[9+2b:8+2b]`` state of bank ``b``. A flag whose event comes at the
+       edge at which its clear is taken stays set.
 
 Bank states
 -----------
@@ -334,7 +340,8 @@ dirty or is still to merge from stores accepted before the ``FLUSH`` write. Whil
 and L2 returns each credit within 8 cycles, a ``FLUSH`` read whose ``reg_req`` rises
 ``20 * N + 200`` cycles of ``clk`` or more after the rise of ``reg_req`` for the ``FLUSH`` write
 reads 0, however many loads the LSU presents. An eviction that has waited 16 cycles behind loads
-takes the bank's SRAM port ahead of them, so a bank sends at least one dirty sector every 20
+takes the bank's SRAM port ahead of them, and a sector read for L2 that has waited 8 cycles behind
+load responses holds one load read back. So a bank sends at least one dirty sector every 20
 cycles, and the constant covers the register crossings at both ends.
 
 A flush written during the init walk after ``rst_n`` ends at once, because every bank walks and no
@@ -354,7 +361,8 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through synchronizers. Each
 can be applied alone. From the second clock edge of a reset on, no port of its domain transfers
-anything until the reset ends.
+anything until the reset ends. A pulse on ``rst_n`` of any width, even one that no ``clk`` edge
+sees, is a full reset.
 
 ``rst_n`` alone:
 
@@ -365,7 +373,8 @@ anything until the reset ends.
   response or write launched before the reset at the first edge, and are low from the second edge.
 - Every sector, every load in flight and every dirty byte is lost. Loads in flight get no response.
 - The configuration returns to its reset values. A register access raised while ``rst_n`` is low is
-  not acknowledged until the reset has ended, and is then carried out.
+  not acknowledged until the reset has ended, and is then carried out. An access in flight when
+  ``rst_n`` falls is carried out once, before the reset or after it, and acknowledged once.
 - After release every bank walks. ``lsu_st_ready`` and ``lsu_ld_ready`` stay low during the walk
   and rise between 256 and 320 cycles after ``rst_n`` rises. A request held at the pins is
   transferred at the first edge at which the ready is high.
@@ -414,17 +423,19 @@ Requests that meet
    * - ``FLUSH`` written during the init walk
      - the flush ends at once, and ``FLUSH`` reads 0 and ``STATUS[3]`` reads 1 at the next read,
        while the walk finishes and ready rises as usual
-   * - flush end and a clear of ``STATUS[3]`` at the same edge
+   * - event of a ``STATUS`` flag and its clear at the same edge
      - the flag stays set
    * - ``BANK_DISABLE`` written during the init walk
      - the walk finishes, ready rises as usual, and the bank then drains and goes off
    * - ``FLUSH`` write and a store for a walking bank still at the hub
      - the flush ends only after the walk has ended and the store's bytes have reached L2
    * - ``BANK_DISABLE`` write and stores to that bank still at the hub
-     - order free: each lane is written or dropped; lanes accepted after the acknowledge are dropped
-   * - ``BANK_DISABLE`` write and a load of that bank in flight
-     - the load is answered once, from the bank or with zero data and mask; loads accepted after
-       the acknowledge get zeros
+     - order free for every lane accepted before the acknowledge: the bank's lanes are written up
+       to one point, in the order in which they leave the hub, and dropped after it; lanes
+       accepted after the acknowledge are dropped
+   * - ``BANK_DISABLE`` write and loads of that bank in flight
+     - each load is answered once, from the bank up to one point and with zero data and mask after
+       it; loads accepted after the acknowledge get zeros
    * - disable bit cleared while the bank drains
      - the drain finishes, the bank goes off, then walks
    * - ``BANK_DISABLE`` bit cleared and stores or loads of that bank at the hub
@@ -446,8 +457,10 @@ Requests that meet
      - the flush is cut, and ``STATUS[3]`` is 0 after the reset and is not set by the cut flush
    * - ``reg_rst_n`` while a flush runs
      - the flush goes on and sets ``STATUS[3]`` when it ends, and a set flag stays set
-   * - register access during ``rst_n``
+   * - register access raised during ``rst_n``
      - acknowledged and carried out after the reset
+   * - register access in flight when ``rst_n`` falls
+     - carried out once, before the reset or after it, and acknowledged once
    * - register access cut by ``reg_rst_n``
      - carried out if it had reached the core, else dropped
 
@@ -474,3 +487,7 @@ Revision notes
   sections on the load and L2 write links already gave. No port behaviour changes.
 - Release 2.2 states what ``EVICT_THRESH`` does at 256 and above, and gives the bound on a flush
   under a load stream. Both describe the release 2.1 RTL, which is unchanged.
+- Release 2.3 states outcomes that release 2.2 left open: a register access in flight when
+  ``rst_n`` falls, the width of ``rst_n``, a credit returned as a write leaves, a ``STATUS`` flag
+  set and cleared at one edge, lanes and loads at the hub around a ``BANK_DISABLE`` write, what
+  holds ``lsu_ld_ready`` low, and how ``EVICT_THRESH`` counts. No earlier rule changes.

@@ -115,7 +115,10 @@ The other requests are ranked, highest first:
 #. the init walk
 
 A read whose row matches an RMW or eviction in flight waits until that write has issued. No
-request ever passes a reserved write. The plan first kept loads below urgent RMW reads at all
+request ever passes a reserved write. A load response takes the bank's sector-out bus in the
+cycle after its read, and an outbound sector goes in a cycle without one. An outbound sector that
+has its landing credit and has waited 8 cycles behind load responses holds the next load read
+back by one cycle, so a load on every cycle cannot keep it from the bus. The plan first kept loads below urgent RMW reads at all
 times, so that polling loads could not starve the merge queue. That left a load without any bound
 when one bank takes stores to distinct rows at full rate, because the queue then stays full and
 every RMW read is urgent. An aged load now takes one slot and its wait starts again for the next
@@ -216,6 +219,11 @@ Each bank has a state in the spine, kept on the ungated clock: active, draining,
 - Leaving off, the bank gets a synchronous reset, the hub clears its sent count for that bank in
   the same cycle, and the bank walks its 256 rows. Stores and loads for a walking bank wait at the
   hub.
+- A draining bank goes off once the work that it took before the drain has finished and its
+  dirty sectors are sent. Lanes that still arrive for it are dropped at the hub and do not hold it.
+- A disable bit written during the init walk after ``rst_n`` does not end the walk early. The
+  ready outputs stay low and ``STATUS[0]`` reads 1 until every bank has walked, and the disabled
+  banks then drain and go off.
 - ``FLUSH`` ends when every bank is idle, off or walking and the hub holds no store accepted before
   the flush. A draining bank holds the flush until its drain is complete.
 - After a core reset the L2 credit counter stays at 0, and credit returns are ignored without an
@@ -519,6 +527,12 @@ corner carries a 5% derate on cells and nets, 10% on the macros, whose view is t
 only crossings are the register handshake and the two reset inputs. The register port's request,
 direction, address and data are registered on ``reg_clk`` first, the request crosses through
 ``smu_sync``, and the core reads the held address and data once the synchronized request arrives.
+Direction, address and data load on the same term as the request register and never on the
+reset, so a reset that falls at an edge cannot leave them apart. The core side of the handshake
+(request synchronizer, acknowledge and read data) is reset by ``reg_rst_n`` through a reset
+synchronizer of its own on ``clk``, not by ``rst_n``. A reset of ``rst_n`` alone holds a new access
+back until the registered reset tree is released, and an access already acknowledged keeps its
+acknowledge and read data, so ``reg_clk`` sees exactly one acknowledge for each access.
 Each crossing and each reset input is bounded by ``set_max_delay -ignore_clock_latency`` of one
 core period and ``set_false_path -hold``.
 
@@ -783,7 +797,7 @@ after the floorplan and stitched by location after global placement, at most 500
 The partition's 4,502 flops need 10 chains (about 450 each) and the spine's 10,786 flops need 24
 chains on ``clk`` and one on ``reg_clk``, so the top has 65 scan inputs and outputs: bank ``b``
 uses ``[10b+9:10b]``, the spine's ``clk`` chains ``[63:40]`` and the ``reg_clk`` chain ``[64]``.
-The four reset synchronizer flops are the only flops off the chains, and no chain ends on a
+The six reset synchronizer flops are the only flops off the chains, and no chain ends on a
 synchronizer's first stage. The SRAMs are not tested by scan, and their chip enable is held off
 during shift.
 
