@@ -8,13 +8,13 @@ buchu_smu,bench_workload_start_ns,496.3
 buchu_smu,cell_area_um2,6989.08
 buchu_smu,core_area_um2,90183.1
 buchu_smu,die_area_um2,90890.6
-buchu_smu,excepted_endpoints,926
+buchu_smu,excepted_endpoints,814
 buchu_smu,exceptions,16
-buchu_smu,hold_slack_ns,0.012341
+buchu_smu,hold_slack_ns,0.010008
 buchu_smu,max_delays_ns,0.833
 buchu_smu,period_ns,0.833
 buchu_smu,power_mw,112.591
-buchu_smu,setup_slack_ns,0.020063
+buchu_smu,setup_slack_ns,0.047918
 buchu_smu,synth_cells,29413
 buchu_smu,timed_endpoints,47291
 buchu_smu,wire_length_um,943581
