@@ -1,7 +1,7 @@
 Buchu-SMU integration notes
 ===========================
 
-Buchu-SMU is delivered as one hard block, ``buchu_smu``, built in ASAP7. Release 2.2 is the
+Buchu-SMU is delivered as one hard block, ``buchu_smu``, built in ASAP7. Release 2.3 is the
 1.2 GHz grade, with an 833 ps core clock; release 1.2 is the 1.1 GHz grade (909 ps) of the same
 function.
 Four copies of the hardened partition ``smu_bank`` sit in two rows on either side of a vertical
@@ -11,8 +11,7 @@ structure in the Buchu-SMU implementation plan. These notes cover what the chip 
 must provide and what the hand-off holds.
 
 Every figure that a new layout can change is kept in the table under Measured figures, with the
-run that gave it. The figures are those of run 27, the release run of release 2.2, whose layouts
-are byte for byte those of run 23, the release run of release 2.0.
+run that gave it. The figures are those of run 28, the release run of release 2.3.
 
 Outline and pins
 ----------------
@@ -379,7 +378,7 @@ needs RC corners must extract the blocks again with its own rules.
 Measured figures
 ----------------
 
-The figures come from run 27 at 833 ps: the sign-off command's release runs of both levels and the
+The figures come from run 28 at 833 ps: the sign-off command's release runs of both levels and the
 project's own checks (``make checks``) on the same layouts. A figure that rests on the SRAM model
 is an estimate, as given under Estimates. Every timing figure rests on the kit's one RC set, as
 given under Hand-off.
@@ -395,39 +394,39 @@ given under Hand-off.
      - 90,890.6 um2, 12,829.1 um2
      - sign-off
    * - clock insertion from the ``clk`` pin, latest sink
-     - 490.5 ps SS, 381.3 ps TT, 324.5 ps FF (limit 600 ps)
+     - 475.8 ps SS, 370.2 ps TT, 315.5 ps FF (limit 600 ps)
      - ``make check-flat-clock``
    * - clock skew over every flop and SRAM clock pin, late-arrival spread
-     - 49.5 ps SS, 46.5 ps TT, 46.3 ps FF (limit 100 ps)
+     - 48.1 ps SS, 43.1 ps TT, 47.0 ps FF (limit 100 ps)
      - ``make check-flat-clock``
    * - clock skew over every pair of flop and SRAM clock pins, under OCV
-     - 80.4 ps SS, 67.9 ps TT, 62.9 ps FF (limit 100 ps)
+     - 79.5 ps SS, 65.0 ps TT, 62.5 ps FF (limit 100 ps)
      - ``make check-flat-clock``
    * - partition's insertion from its ``clk`` port, mean over its flops, no derate
-     - 181.5 ps SS, 143.7 ps TT, 124.7 ps FF; its SRAM clock pins 187.3, 148.2 and 128.4 ps
+     - 172.9 ps SS, 138.4 ps TT, 121.4 ps FF; its SRAM clock pins 180.3, 143.9 and 125.9 ps
      - partition clock model
    * - setup slack at SS and hold slack at FF, top alone with the port budgets
-     - +20.1 ps, +12.3 ps
+     - +47.9 ps, +10.0 ps
      - sign-off
    * - setup slack at SS and hold slack at FF, partition alone
-     - +16.0 ps, +10.3 ps
+     - +17.3 ps, +11.7 ps
      - sign-off
    * - flat timing across both levels, ``func`` and ``shift``
-     - setup +20.4 ps SS (+46.7 ps between registers), hold +31.4 ps SS and +12.3 ps FF; every
+     - setup +48.9 ps SS (+64.7 ps between registers), hold +30.4 ps SS and +11.3 ps FF; every
        port leg within its budget and every input's early leg over its minimum
      - ``make check-flat-timing``
    * - static drop, partition
-     - 0.32% VDD, 0.33% VSS (limit 1.0%)
+     - 0.27% VDD, 0.28% VSS (limit 1.0%)
      - ``make check-ir``
    * - static drop, top
-     - 0.69% VDD, 0.66% VSS (limit 2.0%)
+     - 0.67% VDD, 0.58% VSS (limit 2.0%)
      - ``make check-ir``
    * - static drop, both levels
-     - 1.00% VDD, 0.99% VSS (limit 3%)
+     - 0.94% VDD, 0.87% VSS (limit 3%)
      - ``make check-ir``
    * - power at TT on the workload at 833 ps, partition and slice
-     - 23.4 mW, 112.6 mW over the whole run (estimates); 26.9 mW and 132.5 mW in the workload
-       window, 12.9 mW and 56.3 mW with no traffic
+     - 23.6 mW, 113.8 mW over the whole run (estimates); 27.2 mW and 133.9 mW in the workload
+       window, 13.1 mW and 56.9 mW with no traffic
      - sign-off; ``make power-breakdown``
    * - longest scan chain
      - 451 flops, 65 chains
@@ -447,10 +446,14 @@ file.
 Releases
 --------
 
-Release 2.2 is the current release. It is release 2.0's design and layouts with a stronger
-top-level testbench, so every view of the hand-off is release 2.0's and every figure above holds
-for releases 2.0 to 2.2. Release 2.0 is the 1.2 GHz grade of release 1.2's function. Against release 1.2 the ports, outline, pins, RTL and maximum port budgets
-are unchanged. The core clock is 833 ps, the crossing and reset bounds follow it, and the
+Release 2.3 is the current release. It mends five RTL faults against the interface specification
+(the register handshake across ``rst_n``, the port registers' load term, a flush under a load
+stream after L2 credits ran short, a drain under a stream of its own lanes and a disable during
+the init walk), so both levels were laid out again and every view of the hand-off and every figure
+above is new. Ports, outline, pins, port budgets and clocks are those of release 2.0. Releases 2.1
+and 2.2 had release 2.0's design and layouts with a stronger top-level testbench. Release 2.0 is
+the 1.2 GHz grade of release 1.2's function. Against release 1.2 the ports, outline, pins, RTL and
+maximum port budgets are unchanged. The core clock is 833 ps, the crossing and reset bounds follow it, and the
 partition's inputs have minimum budgets. Both levels were laid out again at 833 ps, so the
 partition's layout, views and clock model are new, and so is the top's layout, which is balanced
 against that model. The spine's clock gates take a strong SLVT cell.
@@ -469,9 +472,14 @@ against that model. The spine's clock gates take a strong SLVT cell.
   figures come from run 27. The interface specification states what ``EVICT_THRESH`` does at 256
   and above and bounds a flush under a load stream (section Flush). Both describe the unchanged
   RTL.
+- Release 2.3 is commit 72e9a10, with the five RTL faults mended and both levels laid out again,
+  and its figures come from run 28. The interface specification states seven outcomes that it had
+  left open (revision notes).
 
 ``make signoff`` at commit f043a32 rebuilds releases 1.0 and 1.1, and at commit 9ba7c22 release 1.2,
-each from a clone with no lock folder beside it. At commits 6e7d9e0, 8309a1c and bbd384f it rebuilds
-releases 2.0, 2.1 and 2.2. A block at 833 ps also runs at 909 ps, so an integrator who took release
-1.2 can take release 2.2's views, top and flat reports at either clock, and keeps every pin and
-maximum budget.
+each from a clone with no lock folder beside it. At commits 6e7d9e0, 8309a1c, bbd384f and 72e9a10
+it rebuilds releases 2.0, 2.1, 2.2 and 2.3. A block at 833 ps also runs at 909 ps, so an integrator
+who took release 1.2 can take release 2.3's views, top and flat reports at either clock, and keeps
+every pin and maximum budget. Release 2.3's register port, drain and init walk behave as the
+interface specification has always stated, which releases 1.0 to 2.2 did not in the cases that
+release 2.3 mends.

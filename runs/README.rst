@@ -314,3 +314,13 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 0
      - 20,259 partition, 42,961 spine
      - release 2.2, the dirty-row limit, flush progress and the bench's build time
+   * - 28
+     - both levels at 833 ps, one uninterrupted ``make signoff`` of a clean clone at 72e9a10
+     - GDS, both sign-offs at the release bars, checks 8 of 8, hand-off
+     - +17.3 partition, +47.9 top (sign-off), +48.9 flat
+     - 0
+     - +11.7 partition, +10.0 top (sign-off), +11.3 flat (FF)
+     - 0
+     - 0
+     - 20,570 partition, 41,245 spine
+     - release 2.3, five RTL faults and one layout run
