@@ -314,6 +314,18 @@ on the macro's typical-only view, so every figure here is an estimate.
      - 0
      - 20,259 partition, 42,961 spine
      - release 2.2, the dirty-row limit, flush progress and the bench's build time
+   * - release 2.3 trials 1 and 2
+     - both levels at 833 ps from the mended RTL; trial 2 with M4 keeping 12% in reserve at the
+       top's global route, its slack and exception figures recorded with ``--record``
+     - trial 1 stopped at the top's global route (one M4 track over at the hub); trial 2 GDS and
+       both sign-offs, all checks passed but the top's record
+     - +47.9 top (trial 2, sign-off)
+     - 0
+     - +10.0 top (trial 2, sign-off)
+     - 1 (trial 1), 0 (trial 2)
+     - 0 (trial 2)
+     - not counted
+     - release 2.3, five RTL faults and one layout run (trials)
    * - 28
      - both levels at 833 ps, one uninterrupted ``make signoff`` of a clean clone at 72e9a10
      - GDS, both sign-offs at the release bars, checks 8 of 8, hand-off
