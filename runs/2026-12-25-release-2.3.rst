@@ -35,8 +35,8 @@ Faults and mends
 - **Draining bank under a stream of its own lanes.** ``bank_quiet`` required no lanes for the bank
   at the hub, although the hub drops such lanes in the same cycle. The two terms are gone.
 - **Disable during the init walk.** A set disable bit cleared the bank's walk flag although the
-  bank still walked, so 0xF written during the walk raised both ready outputs 24 cycles after
-  ``rst_n`` rose. The flag now clears only at the end of the bank's walk. The plan and the first
+  bank still walked, so 0xF written during the walk raised both ready outputs before the walk
+  ended (at edge 92 after ``rst_n`` rose in the case below). The flag now clears only at the end of the bank's walk. The plan and the first
   review's row 6 now say the same as the interface specification.
 
 The second fault cannot be seen in a simulation without delays. Its mend is the load term itself,
