@@ -341,8 +341,9 @@ and L2 returns each credit within 8 cycles, a ``FLUSH`` read whose ``reg_req`` r
 ``20 * N + 200`` cycles of ``clk`` or more after the rise of ``reg_req`` for the ``FLUSH`` write
 reads 0, however many loads the LSU presents. An eviction that has waited 16 cycles behind loads
 takes the bank's SRAM port ahead of them, and a sector read for L2 that has waited 8 cycles behind
-load responses holds one load read back. So a bank sends at least one dirty sector every 20
-cycles, and the constant covers the register crossings at both ends.
+load responses holds load reads back from the next cycle until it is sent, which is two cycles
+under a load on every cycle. So a bank sends at least one dirty sector every 20 cycles, and the
+constant covers the register crossings at both ends.
 
 A flush written during the init walk after ``rst_n`` ends at once, because every bank walks and no
 store can have been accepted since the reset. ``FLUSH`` reads 0 at the next read, and the ready

@@ -114,16 +114,19 @@ The other requests are ranked, highest first:
 #. an eviction read
 #. the init walk
 
-A read whose row matches an RMW or eviction in flight waits until that write has issued. No
-request ever passes a reserved write. A load response takes the bank's sector-out bus in the
-cycle after its read, and an outbound sector goes in a cycle without one. An outbound sector that
-has its landing credit and has waited 8 cycles behind load responses holds the next load read
-back by one cycle, so a load on every cycle cannot keep it from the bus. The plan first kept loads below urgent RMW reads at all
-times, so that polling loads could not starve the merge queue. That left a load without any bound
-when one bank takes stores to distinct rows at full rate, because the queue then stays full and
-every RMW read is urgent. An aged load now takes one slot and its wait starts again for the next
-load, so a load waits at most about 40 cycles under that overload and the merge queue keeps at
-least 7 of every 8 contested slots.
+A read whose row matches an RMW or eviction in flight waits until that write has issued. No request
+ever passes a reserved write. A load response takes the bank's sector-out bus in the cycle after its
+read, and an outbound sector goes in a cycle without one. An outbound sector that has its landing
+credit and has waited 8 cycles behind load responses holds load reads back from the cycle after its
+eighth cycle of waiting until the cycle in which it is sent, so a load on every cycle cannot keep it
+from the bus. Under a load on every cycle that is two cycles: in the first, the load read issued
+just before still holds the bus, and in the second the sector goes. Where no load read was issued
+just before, the sector goes in the first cycle, and load reads are held back for that cycle alone.
+The plan first kept loads below urgent RMW reads at all times, so that polling loads could not
+starve the merge queue. That left a load without any bound when one bank takes stores to distinct
+rows at full rate, because the queue then stays full and every RMW read is urgent. An aged load now
+takes one slot and its wait starts again for the next load, so a load waits at most about 40 cycles
+under that overload and the merge queue keeps at least 7 of every 8 contested slots.
 
 At the rated load (one single-sector store per cycle spread over four banks, threshold 0) each
 bank takes one RMW every 4 cycles, which uses 2 of every 4 slots. Loads and evictions share the

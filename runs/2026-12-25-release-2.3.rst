@@ -30,8 +30,9 @@ Faults and mends
   ``claims`` reached 2 and every eviction request was held off, so the aged eviction never asked
   and no free bus cycle came while a load was read on every cycle. ``smu_bank_out`` now counts the
   cycles in which only a load response keeps a head with its credit off the bus, and after 8 the
-  port issues no load read for one cycle. Without stores, L2 writes or outbound entries the rule
-  never acts, so the latencies of section Load link are kept.
+  port issues no load read from the next cycle until the head is sent, which is two cycles under
+  a load on every cycle. Without stores, L2 writes or outbound entries the rule never acts, so the
+  latencies of section Load link are kept.
 - **Draining bank under a stream of its own lanes.** ``bank_quiet`` required no lanes for the bank
   at the hub, although the hub drops such lanes in the same cycle. The two terms are gone.
 - **Disable during the init walk.** A set disable bit cleared the bank's walk flag although the
